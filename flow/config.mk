@@ -208,10 +208,21 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # moved are routed again, and every other wire is kept. With ECO_ENABLE = 0
 # the stage only renames nets apart from instances and joins supply pins.
 export ECO_ENABLE         = 1
-export ECO_REPAIR_ROUNDS  = 2
+export ECO_REPAIR_ROUNDS  = 3
 export ECO_SETUP_MARGIN   = 0.12
 export ECO_HOLD_MARGIN    = 0.05
 export ECO_SLEW_MARGIN    = 10
+# Antenna diodes added after the last repair load the nets again; an SRAM
+# output read 27.72 fF against its 27.56 fF limit at sign-off (run route3).
+export ECO_CAP_MARGIN     = 20
+
+# A net whose driver cannot be sized up, a macro or a cell at its largest
+# drive, and that is within this share of its slew or capacitance limit, in
+# percent, is split by a buffer (flow/eco/wire_split.tcl). The buffer takes
+# the net's diodes with its loads: a buf_4 left with 63 diodes and 400 um of
+# wire reached 0.67 ns at ss (run route3), so it is the largest buffer.
+export ECO_WIRE_BUFFER       = sky130_fd_sc_hd__buf_16
+export ECO_WIRE_SPLIT_MARGIN = 3
 
 # Clock gate copies whose clock pins read more than this at ss are split.
 # Register clock pins are held to 150 ps at tt, and the copies' slews at tt

@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_eco_steps.tcl]
 source [file join [file dirname [info script]] gate_split.tcl]
 source [file join [file dirname [info script]] slew_sizing.tcl]
+source [file join [file dirname [info script]] wire_split.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -65,6 +66,16 @@ puts "ECO result stage=before antenna_nets=[llength [lsort -unique [lmap violati
 remove_fillers
 source [file join [file dirname [info script]] .. hooks grt_pre.tcl]
 set test_ports [get_ports {scan_en test_mode}]
+
+# New nets leave the parasitics incomplete, which repair_design refuses
+# (EST-0104), so the placement estimate is made again under the extraction.
+proc estimate_under_extraction {spef_stem} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${spef_stem}_$corner.spef
+    }
+}
+
 for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repair_round} {
     if {$repair_round > 1} {
         set spef_stem 5_4_route_eco_round$repair_round
@@ -86,19 +97,19 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
 
     # Slew, capacitance and fanout
     # Clock gate copies whose clock pins are slow are split first, since a
-    # split changes their enable and clock nets too. The new nets leave the
-    # parasitics incomplete, which repair_design refuses (EST-0104), so the
-    # estimate is made again under the extraction.
+    # split changes their enable and clock nets too.
     if {[split_slow_gate_copies $::env(ECO_GATE_SPLIT_SLEW)] > 0} {
-        estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::env(RESULTS_DIR)/${spef_stem}_$corner.spef
-        }
+        estimate_under_extraction $spef_stem
     }
 
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_slew_nets
     size_for_slew 2 sta::delays_invalid
+
+    # What sizing cannot mend, the wire sets: such nets are split by a buffer.
+    if {[split_long_wires $::env(ECO_WIRE_BUFFER) $::env(ECO_WIRE_SPLIT_MARGIN)] > 0} {
+        estimate_under_extraction $spef_stem
+    }
 
     # Setup is repaired in functional mode, as sign-off times it. With the
     # test controls free, the flow's SDC also times scan_en into the clock
@@ -106,6 +117,11 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
     set_case_analysis 0 $test_ports
     repair_timing_estimated -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     unset_case_analysis $test_ports
+
+    # Setup repair sizes loads up after the slew repair above: in run route3
+    # a nor2_1 was left at 0.52 ns into an o22ai_4 that setup repair had
+    # chosen. Drivers of the pins it put over the limit are sized up again.
+    size_for_slew 2 sta::delays_invalid
 
     # Hold is repaired with the test controls free, which covers the shift
     # paths.
