@@ -26,10 +26,11 @@ cts         4_cts.odb                          flow/hooks/cts_trunk.tcl builds t
                                                again after the tree, timing repair
 route       5_3_fillcell.odb                   layer capacities, antenna repair with a 30% margin on the
                                                global routes, detailed route, filler cells
-eco         5_route.odb                        flow/eco/net_names.tcl: nets renamed apart from
-                                               instances, supply pins of the tree's cells joined;
-                                               flow/eco/route_eco.tcl (off, ECO_ENABLE = 0): sizing
-                                               against OpenRCX parasitics, every net routed again
+eco         5_route.odb                        flow/eco/route_eco.tcl (ECO_ENABLE = 1): repair against
+                                               OpenRCX extraction of the routed wires, only the changed
+                                               nets routed again (section 5); with ECO_ENABLE = 0,
+                                               flow/eco/net_names.tcl only renames nets apart from
+                                               instances and joins the tree cells' supply pins
 final       6_final.odb, 6_final.gds           the flow's finishing steps and GDS
 =========== ================================== =========================================================
 
@@ -98,7 +99,10 @@ estimated on met2 and met3 and clocks on met3 and met4.
 
 The fit and both correlations were made on the database that route2 routed with the kit-rule table, and the
 adopted table is judged on the next routed block, since a table fitted on the run that it is judged on proves
-nothing. `make signoff` runs rc_correlation.py on the final database with the flow's own table.
+nothing. `make signoff` runs rc_correlation.py on the final database with the flow's own table. Run route3, the
+first routed with the adopted table, gave 3.00% of the period on average and 7.30% on the worst path before its
+ECO, and 2.99% and 7.30% on its final database (commit 2a26e63), within 5% and 10%. The table still reads above
+extraction on average (+2.85% of the period), now by less.
 flow/hooks/cts_trunk.tcl estimates the wire load of each clock group from the same table, at the mean
 capacitance of the clock layers (0.167 fF/um for met3 and met4).
 
@@ -199,10 +203,70 @@ scripts/stage_margins.py on the logs and sign-off report of route2 ends as follo
 After the tree the flow read timing 0.7 to 0.95 ns worse than sign-off. The RC correlation of route2 puts most
 of that on the kit-rule table's wire capacitance, 35% above extraction over the worst paths, so the repairs
 after the tree and after global routing worked against slack that extraction does not show. The placement
-figure, with ideal clocks, hides the tree. The margins have not yet held on any run. The next full pass is the
-first with the adopted table, and the check is made again on it.
+figure, with ideal clocks, hides the tree.
 
-5 Set-up for the next block
+4.4 Run route3
+--------------
+
+Run route3 is the first full pass with the adopted table, and the margins were fixed before it. Its figures on
+the final database (commit 2a26e63, sign-off setup WNS +0.025 ns) are given below.
+
+=================== ============== ============ ========== ==========
+Stage               Setup WNS, ns  Offset, ns   Margin, ns Result
+=================== ============== ============ ========== ==========
+Placement           +0.271         0.246        0.200      outside
+Clock tree          -0.022         0.047        0.625      within
+Global route        -0.092         0.117        0.625      within
+Sign-off            +0.025
+=================== ============== ============ ========== ==========
+
+::
+
+   stage_margins: FAIL, placement 0.246 ns beyond sign-off, margin 0.200 ns
+
+With the adopted table the clock tree and global route now read within about 0.1 ns of sign-off, pessimistic as
+expected. Placement reads optimistic by more than its margin, here and before the ECO (0.258 ns). The margin was
+set from the loop-stage budget's 0.2 ns of local skew, but the built tree has 0.573 ns of skew over all clk_core
+sinks, which a placement estimate with ideal clocks cannot see. Which paths carry the difference was not read. The margin is not changed on the
+run that it missed, and stays open for this block. A next block should set its placement margin from the
+offsets measured here (0.258 and 0.246 ns) and its own tree's skew before its final run, and judge it there.
+
+5 Route ECO
+===========
+
+The ECO stage repairs the routed and filled database against OpenRCX extraction and routes again only the nets
+that it changes. Its settings are in the ECO section of flow/config.mk, and its steps are below.
+
+1. Nets named like an instance are renamed, since their SPEF nodes would read as that instance's pins.
+2. The design is written out and extracted in a session of its own (flow/eco/route_eco_extract.tcl), at ss with
+   the kit's maximum rules and at ff with its minimum rules, and read back by corner. Before any repair these
+   figures equalled sign-off's on run route3 (setup +0.013 ns, 127 slew pins).
+3. A repair round, up to ECO_REPAIR_ROUNDS: clock gate copies whose clock pins are slower than
+   ECO_GATE_SPLIT_SLEW at ss are split (flow/eco/gate_split.tcl); repair_design with ECO_SLEW_MARGIN and
+   ECO_CAP_MARGIN, then net by net where it left a miss; drivers of slew misses sized up
+   (flow/eco/slew_sizing.tcl); nets whose driver cannot be sized and that lie within ECO_WIRE_SPLIT_MARGIN of a
+   slew or capacitance limit split by an ECO_WIRE_BUFFER (flow/eco/wire_split.tcl); setup repair in func mode
+   with ECO_SETUP_MARGIN; drivers sized up again where setup repair put a pin over its slew limit; hold repair
+   with the test controls free and ECO_HOLD_MARGIN; SRAM inputs and gates over the antenna ratio buffered or
+   sized. Unchanged cells are locked through legalization, the wires of every net whose pins changed or moved
+   are removed, and the global and detailed routers route those nets only. A round after the first starts from a
+   new extraction and is skipped when that shows nothing to repair.
+4. Antenna rounds, up to ECO_ANTENNA_ROUNDS: diodes, buffers and sizing, each followed by a detailed route.
+5. Filler cells, supply pins, and a last extraction whose figures the log gives as "ECO result stage=after".
+
+Each step logs its changes, and each "ECO result" line gives setup and hold WNS, slew, capacitance and fanout
+misses by corner and mode. With the margin of 0.12 the ECO's extraction and sign-off gave the same setup WNS
+(+0.029 ns), and with a margin of 0.05 both gave -0.041 ns (run route3). Over four runs on the route3 database the
+stage rerouted 435 to 490 nets of about 62,600, in 24 to 28 minutes at 8 threads.
+
+The ECO has limits that the next block should know. repair_design buffers by its own estimate of a net's wire,
+so on a routed net whose wire sets the slew it may see nothing to mend; wire_split.tcl covers those. OpenSTA
+lists an SRAM output over its capacitance limit on one edge with a negative slack but does not count it among
+the violators, so wire_split.tcl reads the whole report and not the violators alone. The antenna rounds add
+diodes after the last repair, so the margins must cover their load. When legalization with locked neighbours
+fails (DPL-0033 at a tie cell's padding), every cell is legalized, which moves more cells and reroutes more nets.
+
+6 Set-up for the next block
 ===========================
 
 A next sky130hd block takes over the technology set-up, the cell lists, the layer RC table and the stage margins
@@ -219,11 +283,15 @@ Platform set-up  flow/platform/setup.py,            as they are. setup.py reads 
 Don't-use list   flow/platform/dont_use.txt         as it is. setup.py stops on a pattern that matches no cell
 Clock cells      flow/platform/clock_cells.txt      as it is. setup.py stops on a clock cell that is also on
                                                     the don't-use list
-Layer RC table   flow/rc/layer_rc.tcl               as adopted from run route2, then correlated again with
-                                                    scripts/rc_correlation.py on the next block's first routed
-                                                    database, and fitted again only if it fails
-Stage margins    flow/stage_margins.toml,           margins, directions and sources as they are, until the
-                 scripts/stage_margins.py           next block's first full pass has measured them
+Layer RC table   flow/rc/layer_rc.tcl               as adopted from run route2 and held on run route3, then
+                                                    correlated again with scripts/rc_correlation.py on the
+                                                    next block's first routed database, and fitted again only
+                                                    if it fails
+Stage margins    flow/stage_margins.toml,           clock tree and global route as they are; the placement
+                 scripts/stage_margins.py           margin missed on run route3 and is set again from its
+                                                    offsets (section 4.4)
+Route ECO        flow/eco/, the ECO section of      as they are, with ECO_SETUP_MARGIN set again from the
+                 flow/config.mk                     next block's first ECO against its sign-off
 SRAM views       flow/views/make_sram_views.py      only for the same two macros, which the script names
 ================ ================================== ===========================================================
 
@@ -252,11 +320,18 @@ Constraints              constraints/                               this block's
 ======================== ========================================== ==============================================
 
 The set-up has run on this block only. setup.py builds the platform copy at every `make platform`, and
-check_platform.py, which is run by hand, passed on the copy of run route2. The kit-rule table went through run route2,
-and the fit was made on its routed database. The adopted table, the stage margins on a run made with that
-table, and setup.py with another block's limits file have not been run.
+check_platform.py, which is run by hand, passed on the copy of run route2. The kit-rule table went through run
+route2, and the fit was made on its routed database. The adopted table and the stage margins went through run
+route3. setup.py with another block's limits file has not been run.
 
-6 Project checks
+Two weaknesses of this block's flow are for the next block to avoid. The global route's antenna repair left
+2,582 diodes on 550 nets, 13 nets with 28 to 63 each: single-load nets from placement and long-wire repair
+buffers 470 to 980 um from their loads, some with 500 um on met1 into an SRAM pin (runs/route3_full_pass.rst,
+section 5). A shorter maximum wire length in repair_design, or buffers beside the SRAM inputs before global
+routing, would attack the cause; neither was run here. And the ECO's legalization with locked neighbours failed
+at a tie cell's padding and fell back to legalizing every cell.
+
+7 Project checks
 ================
 
 The checks below are the project's own. Each was seen to fail once on the bad input named.
@@ -282,6 +357,8 @@ rc_correlation.py              estimated against extracted path delay           
 stage_margins.py               each stage's setup WNS within its margin of      a sign-off report with the setup
                                sign-off                                         figure garbled, a clock tree log
                                                                                 cut before the hook's result
+power_groups.py                power by group from the sign-off instance table  a table with a line of four
+                                                                                fields
 tests/test_model.py            the reference model on hand-worked cases         a model without the first-word
                                                                                 price, and with a shifted window
 ============================== ================================================ =================================

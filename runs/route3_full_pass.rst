@@ -105,3 +105,100 @@ With a margin of 0.05 the sign-off command, run with --only slack,electrical,clo
 antenna violation, and register clock-pin slew at tt within 150 ps. clock_report.py on that database with the
 sign-off SPEF gave an insertion delay of 3.136 ns and a skew of 0.569 ns, within 3.5 ns and 0.6 ns. The database
 with the committed margin of 0.12 has not yet been through the sign-off command or the project's own checks.
+
+5 Sign-off of the committed ECO
+===============================
+
+The database with the committed ECO setup margin of 0.12 (commit 5805f29) went through the sign-off command
+with --only parasitics,slack,clocks,electrical,antenna. Its figures are given below.
+
+============= ==========================================================================================
+Check         Result
+============= ==========================================================================================
+slack         setup +0.029 ns at ss in func mode, equal to the ECO's own extraction; met at tt and ff
+              and in shift; hold 0.096 ns (ff)
+clocks        register clock-pin slew at tt 143.7 ps, within 150 ps; port-register skew 0.260 ns at ss
+              against 0.5 ns
+antenna       no net over the ratio
+electrical    slew over 0.5 ns at 4 pins at ss, worst u_shape_table/u_macro/addr0[4] at 0.522 ns and
+              u_timing/_1282_/B1 at 0.520 ns; u_sub_table/u_macro/dout0[0] at 27.72 fF against 27.56 fF
+============= ==========================================================================================
+
+The four slew pins and the capacitance miss were read on the database with the ECO's slow-corner SPEF. Each
+has a cause that the ECO's repairs did not reach.
+
+- u_timing/_1279_ (nor2_1) drives u_timing/_1282_/B1 at 0.52 ns. Setup repair had sized _1282_ up to o22ai_4
+  after the slew repair of the same round, and nothing sized the driver after it.
+- u_shape_table/u_macro/addr0[4] and addr0[5] are driven by buf_16 long-wire buffers over 798 um of wire, 511
+  um of it on met1, with 22 and 11 antenna diodes beside the SRAM pin. The driver is at its largest size, and
+  repair_design, which buffers by its own estimate of the wire, saw nothing to mend.
+- u_sub_table/u_macro/dout0[0] drives 24.3 fF of routed wire to a nand2 80 um away, and a diode. An SRAM
+  output cannot be sized, and repair_design found the net among its capacitance misses in both rounds and left
+  it. OpenSTA's report lists the pin with a slack of -0.16 fF, but does not count it among the violators, which
+  is why the ECO's figures read no capacitance miss.
+
+The diodes beside the SRAM pins are the global route's. The final database holds 2,582 diodes on 550 nets, and
+13 nets carry 28 to 63 each. Every net of those read is a single-load net from a placement or long-wire repair
+buffer 470 to 980 um from its load (five SRAM address and data inputs, buffer and flop inputs), on which one
+layer runs several hundred um into a small gate. The diodes are a symptom of those long single-load nets: the
+repair buffers' spacing, not the router, sets them.
+
+6 Final ECO and sign-off
+========================
+
+The ECO stage was changed at each cause of section 5 (commit 2a26e63): nets whose driver cannot be sized and
+that lie within 3% of a slew or capacitance limit are split by a buffer that takes their loads and diodes
+(flow/eco/wire_split.tcl), with the whole capacitance report read and not its violators alone; repair_design
+gets a 20% capacitance margin; drivers are sized up again after setup repair; and a third repair round runs when
+the extraction after the second still shows a miss. It ran twice on the route3 database, at 8 threads.
+
+===================== ============ ============ ============ ========== ============ =======
+Split buffer          Setup WNS    Slew pins    Cap. pins    Antenna    Rerouted     Minutes
+===================== ============ ============ ============ ========== ============ =======
+buf_4, two rounds     +0.030       65           0            0          490          28
+buf_16, up to three   +0.025       0            0            0          463          26
+===================== ============ ============ ============ ========== ============ =======
+
+With buf_4 the split of net22046 in the second round left one buf_4 driving the net's 63 diodes and about 400
+um of wire to u_dwell_table/u_macro/addr1[3] at 0.67 ns, after the last extraction: the 65 pins are that
+buffer, its diodes and the SRAM pin. The split buffer became buf_16 and the third round was allowed; with them
+the extraction after the second round showed no miss, so the third did not run. The ECO split five nets in all:
+u_shape_table addr0[4] and addr0[5], a u_win_b_hi address net, u_sub_table dout0[0] (capacitance) and net22046.
+
+The ECO's log lines for the final database:
+
+::
+
+    [INFO FLW-0621] wire split: 4 nets split by a buffer
+    ECO: legalization with locked neighbours failed (DPL-0033), legalizing all cells
+    ECO result stage=round2 corner=slow mode=func setup_wns=0.034 setup_tns=0.000 hold_wns=0.463 slew=2 ...
+    ECO: max_slew on net22046, 1 loads and 63 diodes moved to a sky130_fd_sc_hd__buf_16 at (2230.7, 636.9)
+    ECO result stage=after corner=slow mode=func setup_wns=0.025 setup_tns=0.000 hold_wns=0.463 slew=0 capacitance=0 fanout=0
+    ECO result stage=after antenna_nets=0 antenna_rounds=1 repair_rounds=2 drc=0 rerouted_nets=463 ...
+
+`make signoff SIGNOFF_ARGS=--record` on commit 2a26e63 (with signoff/pending cut to the stage margin row) gave
+SIGNOFF PASS: 29 checks passed, with frozen, rebuilt, levels and faults not applicable and record written to
+runs/signoff.csv. Its figures and those of the project's own checks in the same run are given below.
+
+=============================== ======================================================================
+Check                           Result
+=============================== ======================================================================
+slack                           setup +0.025 ns (func, ss), the ECO's extraction to the picosecond; hold
+                                0.096 ns (ff); shift met with 6.9 ns
+electrical                      no pin over its slew, capacitance or fanout limit at any corner
+clocks                          register clock-pin slew at tt 143.7 ps; port-register skew 0.262 ns at ss
+antenna, drc, lvs, routing      clean
+power, ir                       91.21 mW at tt on the workload; drop 0.120% (VDD), 0.102% (VSS)
+scan_shift.sh                   PASS, 64 bits through each of the eight chains
+fourstate.sh                    PASS
+clock_report.py                 PASS, insertion 3.136 ns, skew 0.573 ns (sign-off SPEF, ss)
+check_floorplan                 all targets met
+make handoff                    views written; check_abstract.py and check_timing_model.py pass
+                                (2,286 figures at three corners)
+rc_correlation.py               PASS, 2.99% mean and 7.30% worst of the period
+stage_margins.py                FAIL, placement 0.246 ns beyond sign-off against 0.200 ns; clock tree
+                                0.047 ns and global route 0.117 ns within 0.625 ns
+=============================== ======================================================================
+
+The placement stage margin is the one item open (signoff/pending). The layout picture of this database is
+doc/img/gds_route3.png, written by scripts/gds_picture.py from the final GDS.

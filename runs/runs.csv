@@ -19,3 +19,4 @@ pl4a,,8,"ABC_AREA 1, -noabc, kit adder map",detailed placement (route2 input; de
 pl4b,,8,"ABC_AREA 1, -noabc, kit adder map",global placement (route2 input; density 0.90 with routability-driven placement),-3.945,-695.9,,,,,,pl4_cluster_density.rst
 pl4c,,8,"ABC_AREA 1, -noabc, kit adder map",detailed placement (route2 input; density 0.70 without routability-driven placement),0.229,0,,0 (placed block),,,,pl4_cluster_density.rst
 route3,5e521dd,8,"ABC_AREA 1, -noabc, kit adder map",route ECO (setup margin 0.12; ECO extraction),0.029,0,0.096,0,0,,,route3_full_pass.rst
+route3-final,2a26e63,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (final GDS; ECO with wire splits),0.025,0,0.096,0,0,55566,477074,route3_full_pass.rst

@@ -210,7 +210,7 @@ def print_extremes(sinks, clock, count):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Insertion delay and skew of clk_core and clk_reg at ss_100C_1v60")
+        description="Insertion delay and skew of clk_core and clk_reg, at ss_100C_1v60 unless --liberty names another corner")
     parser.add_argument("database", type=Path, help="OpenROAD database, e.g. 4_cts.odb")
     parser.add_argument("--spef", type=Path, help="extracted parasitics; estimated from placement if left out")
     parser.add_argument("--sdc", type=Path, default=SDC_FILE)
@@ -245,7 +245,7 @@ def main():
                                    if "ERROR" in line or "Error" in line) + "\n")
         sys.exit("clock_report: FAIL, " + "; ".join(problems[:10]))
 
-    print(f"Clock arrivals at ss_100C_1v60, propagated, "
+    print(f"Clock arrivals with {args.liberty.name}, propagated, "
           f"{'extracted' if args.spef else 'placement-estimated'} parasitics")
     print(f"Database {args.database}\n")
     print_table(sinks)

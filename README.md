@@ -8,43 +8,63 @@ each subfield jump and sends the origin, and a timing generator sends one 48-bit
 credit link. Four table SRAMs are loaded over a register port on its own 25 MHz clock. The block is one flat
 level on sky130hd, 80 MHz at ss_100C_1v60, about 43,000 cells and eight SRAM macros.
 
-![Routed block of run route2](doc/img/gds_route2.png)
+![Routed block of run route3](doc/img/gds_route3.png)
 
-The routed block of run route2: met2 magenta, met3 green, met4 orange, met5 grey, with the eight SRAMs in
-their rows and the two tables at the east end. The picture is written by `scripts/gds_picture.py` from the
-final GDS.
+The routed block of run route3, the release database: met2 magenta, met3 green, met4 orange, met5 grey, with the
+eight SRAMs in their rows and the two tables at the east end. The picture is written by `scripts/gds_picture.py`
+from the final GDS.
 
 ## Status
 
-The block is not signed off. Run route3, the second full pass, took the full-size block from RTL to a GDS with
-the fitted layer RC table, the loop cluster at its planned density and an incremental route ECO. Its figures
-come from commit 5e521dd and the records in runs/route3_full_pass.rst. The final database, with the committed
-ECO setup margin of 0.12, has not yet been through a full `make signoff`. Release 1.0 is not made, since items
-are still open.
+Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` on commit 2a26e63 gave SIGNOFF PASS
+(29 checks passed; frozen, rebuilt, levels and faults not applicable), and the project's scan shift, four-state,
+clock report, floorplan, hand-off and RC correlation checks passed on the same final database. One flow result
+is open: the placement stage margin (below). Every figure in this section comes from that run, recorded in
+runs/route3_full_pass.rst (sections 5 and 6), runs/runs.csv (row route3-final) and runs/signoff.csv. The release
+commit changes only documents, records and reporting scripts against 2a26e63, so `make signoff` from a clean
+checkout of it rebuilds the same database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 80 MHz at ss_100C_1v60, OCV 5% | +0.013 ns before the ECO (sign-off); +0.029 ns after it (ECO extraction); -0.041 ns with an ECO margin of 0.05 (sign-off) | route3 |
-| Hold, every mode and corner | no violation | worst 0.095 ns (ff) | route3 sign-off |
-| Antennas | clean | no net over the ratio, before and after the ECO | route3 sign-off |
-| Signal slew | at most 0.5 ns | 127 pins over at ss before the ECO, 4 after it (worst 0.526 ns) | route3 sign-off |
-| Capacitance | Liberty limits | one SRAM output at 27.72 fF against 27.56 fF | route3 sign-off |
-| Clock-pin slew at tt | at most 150 ps | 181 ps at 9 pins before the ECO; within 150 ps after it | route3 sign-off |
-| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.569 ns after the ECO (clock_report.py, sign-off SPEF) | route3 |
-| RC correlation | 5% of the period mean, 10% any path | 3.00% and 7.30%, table fitted on route2 | route3 |
-| Stage margins | flow/stage_margins.toml | clock tree 0.035 ns and global route 0.105 ns, within; placement 0.258 ns, beyond 0.200 ns | route3 |
-| DRC, LVS, routing | clean | clean (full sign-off run before the ECO) | route3 sign-off |
-| Global route overflow | none | none | route3 |
-| Outline | 1.3:1 | 2547.48 x 1961.12 um die | route3 |
+| Core clock, setup | 80 MHz at ss_100C_1v60, OCV 5% | +0.025 ns (func); shift +6.950 ns | route3 sign-off |
+| Hold, every mode and corner | no violation | worst 0.096 ns (ff) | route3 sign-off |
+| Signal slew, capacitance, fanout | 0.5 ns; Liberty limits | no pin over at any corner | route3 sign-off |
+| Clock-pin slew at tt | at most 150 ps | 143.7 ps | route3 sign-off |
+| Port-register skew | 0.5 ns (clk_core), 1.2 ns (clk_reg) at ss | 0.262 ns, 0.046 ns | route3 sign-off |
+| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.573 ns (clock_report.py, sign-off SPEF) | route3 |
+| Antennas, DRC, LVS, routing | clean | clean | route3 sign-off |
+| Power at tt, workload | reported | 91.21 mW, 70.08 mW of it SRAMs with 5 mW per macro added (estimate) | route3 sign-off |
+| Static IR drop | at most 3% per rail | 0.120% VDD, 0.102% VSS | route3 sign-off |
+| Throughput | at least 26.6 Mshots/s | 26.667 Mshots/s (3 cycles a shot) | route3 sign-off |
+| Outline | 4,995,000 to 4,996,000 um2 | 4,995,910 um2, 2547.48 x 1961.12 um die | route3 sign-off |
+| RC correlation | 5% of the period mean, 10% any path | 2.99% and 7.30%, table fitted on route2 | route3 |
+| Stage margins | flow/stage_margins.toml | clock tree 0.047 ns and global route 0.117 ns, within 0.625 ns; placement 0.246 ns, beyond 0.200 ns | route3 |
+| Hand-off model | within 1 ps (setup, hold), 20 ps (clock to output) | 2,286 figures at three corners within | route3 |
 
-Closed: everything listed for run route2, and in addition the fitted layer RC table adopted and correlated on
-the next routed block; the loop cluster held at 0.58 density (run pl4); antennas; clock-pin slew at tt, insertion
-and skew after the ECO; the incremental route ECO stage; the hand-off views (`make handoff`) with their checks;
-the stage-margin check; the integration notes (doc/integration.rst); the flow notes for the next block.
+Closed: setup, hold, slew, capacitance, antennas, clock tree insertion, skew and clock-pin slew, each at its cause
+(runs/route2_full_pass.rst, runs/pl4_cluster_density.rst, runs/route3_full_pass.rst); the fitted layer RC table,
+adopted and held on the next routed block; the loop cluster at its planned density (run pl4); the incremental
+route ECO stage, on by default; the hand-off views (`make handoff`) with their checks; the stage-margin check;
+the integration notes (doc/integration.rst) and the flow notes for the next block (doc/flow.rst), with the figures
+of this run.
 
-Open, in signoff/pending: setup and the electrical misses on the final database, which needs its full sign-off
-run; the placement stage margin. The ECO's antenna round can put diodes on clock gate enable nets after its last
-timing repair, which cost 0.07 ns on the run with a margin of 0.05.
+Open, in signoff/pending: the placement stage margin. On the final database placement reads 0.246 ns optimistic
+of sign-off against a margin of 0.200 ns (0.258 ns before the ECO). The margin was fixed before the run from the
+loop budget's local skew, and the estimate with ideal clocks leaves out the built tree's 0.573 ns of skew. It is
+not reset on the run that it missed; doc/flow.rst, section 4.4, says how a next block sets it.
+
+Known weaknesses, listed rather than fixed:
+
+- 2,582 antenna diodes on 550 nets, 13 nets with 28 to 63 each, all long single-load nets from repair buffers
+  470 to 980 um from their loads. The ECO split the five of them that missed slew or capacitance; the cause, the
+  repair buffers' spacing, is not changed (doc/flow.rst, section 6).
+- The SRAMs have a typical view only, so every SRAM path, the SRAM clock arrivals, power and IR drop are
+  estimates, with the macros' delays derated by 10% each way.
+- Setup holds by 0.025 ns, with the ECO's setup margin of 0.12 ns; the ECO's extraction has matched sign-off's
+  setup WNS on every run read.
+- The ECO's legalization with locked neighbours failed at a tie cell's padding and legalized every cell.
+- The sign-off command's rtl check is not a full proof: 16 of 13,593 compare points rest on 20,000 random cycles,
+  it compares with scan_en and test_mode at 0, and scan_out is left out, as its notes say.
 
 ## Tools
 
@@ -71,7 +91,8 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `make signoff` | rebuild to GDS, the full sign-off run and the project's own checks (scan shift, four-state, clock report, floorplan, hand-off views, RC correlation, stage margins) |
 | `make handoff` | hand-off views of the final database in build/handoff: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC, manifest, with their checks |
 | `make scan-shift`, `make fourstate` | scan shift simulation through every chain, four-state reset simulation |
-| `python3 scripts/clock_report.py DB [--spef SPEF]` | insertion delay and skew at ss over every clk_core flop and SRAM clock pin |
+| `python3 scripts/clock_report.py DB [--spef SPEF] [--liberty LIB]` | insertion delay and skew over every clk_core flop and SRAM clock pin, at ss unless another Liberty is named |
+| `python3 scripts/power_groups.py build/signoff/vsb_sched/power/instances.tsv` | the sign-off run's power by group: clock network, sequential, combinational, SRAMs |
 | `python3 scripts/rc_correlation.py DB --fit TABLE` | the layer RC table against OpenRCX extraction on a routed database, and a fitted table |
 | `python3 scripts/stage_margins.py` | each stage's setup WNS against the sign-off WNS and the margins in flow/stage_margins.toml |
 | `ODB=... SPEF=... OUT=... openroad -exit scripts/worst_paths.tcl`, then `scripts/path_stages.py` | the worst setup paths stage by stage against the loop budget |
