@@ -10,7 +10,7 @@ with the origin at the lower left corner, and its core is 10.58 10.88 2536.90 19
 and clk_reg at 25 MHz, and the block is timed at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV.
 The ports, word formats and protocols are specified in the document vsb_sched interface.
 
-The block is signed off: `make signoff` on commit 2a26e63 (run route3 with the route ECO) gave SIGNOFF PASS,
+The block is signed off: `make signoff` on commit 53e555b (run route3 with the route ECO) gave SIGNOFF PASS,
 and every measured figure below comes from that run's final database and sign-off reports unless a section names
 another.
 

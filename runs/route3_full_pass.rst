@@ -176,7 +176,8 @@ The ECO's log lines for the final database:
     ECO result stage=after corner=slow mode=func setup_wns=0.025 setup_tns=0.000 hold_wns=0.463 slew=0 capacitance=0 fanout=0
     ECO result stage=after antenna_nets=0 antenna_rounds=1 repair_rounds=2 drc=0 rerouted_nets=463 ...
 
-`make signoff SIGNOFF_ARGS=--record` on commit 2a26e63 (with signoff/pending cut to the stage margin row) gave
+`make signoff SIGNOFF_ARGS=--record` on commit 53e555b (2a26e63 with signoff/pending cut to the stage margin
+row), in the build folder of the ECO run, gave
 SIGNOFF PASS: 29 checks passed, with frozen, rebuilt, levels and faults not applicable and record written to
 runs/signoff.csv. Its figures and those of the project's own checks in the same run are given below.
 
@@ -199,6 +200,10 @@ rc_correlation.py               PASS, 2.99% mean and 7.30% worst of the period
 stage_margins.py                FAIL, placement 0.246 ns beyond sign-off against 0.200 ns; clock tree
                                 0.047 ns and global route 0.117 ns within 0.625 ns
 =============================== ======================================================================
+
+`signoff run signoff/vsb_sched.toml --release --out build/signoff_release` on the same database gave SIGNOFF
+PASS under the release bars: 30 checks passed, the record check comparing the figures with runs/signoff.csv among
+them, and frozen, rebuilt, levels and faults not applicable.
 
 The placement stage margin is the one item open (signoff/pending). The layout picture of this database is
 doc/img/gds_route3.png, written by scripts/gds_picture.py from the final GDS.

@@ -16,13 +16,17 @@ from the final GDS.
 
 ## Status
 
-Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` on commit 2a26e63 gave SIGNOFF PASS
-(29 checks passed; frozen, rebuilt, levels and faults not applicable), and the project's scan shift, four-state,
-clock report, floorplan, hand-off and RC correlation checks passed on the same final database. One flow result
-is open: the placement stage margin (below). Every figure in this section comes from that run, recorded in
-runs/route3_full_pass.rst (sections 5 and 6), runs/runs.csv (row route3-final) and runs/signoff.csv. The release
-commit changes only documents, records and reporting scripts against 2a26e63, so `make signoff` from a clean
-checkout of it rebuilds the same database.
+Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` on commit 53e555b (the flow of
+2a26e63) gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels and faults not applicable), and the project's scan shift, four-state,
+clock report, floorplan, hand-off and RC correlation checks passed on the same final database. `signoff run
+signoff/vsb_sched.toml --release` on the same database and commit gave SIGNOFF PASS with the release bars (30
+checks passed, the record check among them). One flow result of the project's own is open: the placement stage
+margin (below). Every figure in this section comes from that run, recorded in
+runs/route3_full_pass.rst (sections 5 and 6), runs/runs.csv (row route3-final) and runs/signoff.csv. The run
+used the build folder in which `make final` had built the ECO and finishing stages of 2a26e63 on run route3's
+routed database, whose stage inputs were unchanged; a rebuild of every stage from a clean checkout was not run for
+this release. The release
+commit changes only documents, records and reporting scripts against 53e555b, so the flow's inputs are the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
