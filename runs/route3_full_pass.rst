@@ -207,3 +207,56 @@ them, and frozen, rebuilt, levels and faults not applicable.
 
 The placement stage margin is the one item open (signoff/pending). The layout picture of this database is
 doc/img/gds_route3.png, written by scripts/gds_picture.py from the final GDS.
+
+7 Pool-slot enable paths, route2 and route3
+===========================================
+
+scripts/enable_paths.tcl gives, for each pool slot, its clock gate copies, the span of their placement and the
+worst setup slack at their GATE pins at ss with sign-off's derates. It was run on the final databases of route2
+and route3, each with the flow's own extraction of that database (6_final.spef), and its output is below.
+
+::
+
+    route2 (final database, commit 9eb2426)
+    slot   copies  span x um  span y um     WNS ns  worst GATE pin
+    0          24       1173        552      0.124  u_loop.u_pool/g_slot\[0\].u_slot_gate.u_cell_copy_7/GATE
+    1          21        951        574      0.152  u_loop.u_pool/g_slot\[1\].u_slot_gate.u_cell_copy_9/GATE
+    2          22       1022        571      0.158  u_loop.u_pool/g_slot\[2\].u_slot_gate.u_cell_copy_5/GATE
+    3          20        949        647      0.284  u_loop.u_pool/g_slot\[3\].u_slot_gate.u_cell_copy_9/GATE
+    4          27        971        666      0.201  u_loop.u_pool/g_slot\[4\].u_slot_gate.u_cell_copy_11/GATE
+    5          25       1083        628      0.786  u_loop.u_pool/g_slot\[5\].u_slot_gate.u_cell_copy_10/GATE
+    6          24        906        634      0.550  u_loop.u_pool/g_slot\[6\].u_slot_gate.u_cell_copy_6/GATE
+    7          22       1152        558      0.937  u_loop.u_pool/g_slot\[7\].u_slot_gate.u_cell_copy_5/GATE
+
+    route3 (final database, commit 53e555b)
+    slot   copies  span x um  span y um     WNS ns  worst GATE pin
+    0          19        919        457      0.298  u_loop.u_pool/g_slot\[0\].u_slot_gate.u_cell_copy_6/GATE
+    1          24        801        514      0.198  u_loop.u_pool/g_slot\[1\].u_slot_gate.u_cell_copy_12/GATE
+    2          20        835        503      0.469  u_loop.u_pool/g_slot\[2\].u_slot_gate.u_cell_copy_9/GATE
+    3          20        766        487      0.312  u_loop.u_pool/g_slot\[3\].u_slot_gate.u_cell_copy_5/GATE
+    4          18        837        514      0.440  u_loop.u_pool/g_slot\[4\].u_slot_gate.u_cell_copy_9/GATE
+    5          18        845        454      0.512  u_loop.u_pool/g_slot\[5\].u_slot_gate.u_cell_copy_5/GATE
+    6          17        756        462      0.491  u_loop.u_pool/g_slot\[6\].u_slot_gate.u_cell_copy_3/GATE
+    7          19        890        479      0.521  u_loop.u_pool/g_slot\[7\].u_slot_gate.u_cell_copy_2/GATE
+
+With the sign-off run's SPEF at ss the script gives, for route3, the figures below; its slot 1 figure equals
+the sign-off setup WNS at the same pin. No sign-off SPEF of route2 was kept, so the two runs are compared above
+on the flow's own extraction only, which reads 0.16 to 0.18 ns more slack than sign-off on these paths.
+
+::
+
+    slot   copies  span x um  span y um     WNS ns  worst GATE pin
+    0          19        919        457      0.141  u_loop.u_pool/g_slot\[0\].u_slot_gate.u_cell_copy_6/GATE
+    1          24        801        514      0.025  u_loop.u_pool/g_slot\[1\].u_slot_gate.u_cell_copy_12/GATE
+    2          20        835        503      0.302  u_loop.u_pool/g_slot\[2\].u_slot_gate.u_cell_copy_9/GATE
+    3          20        766        487      0.148  u_loop.u_pool/g_slot\[3\].u_slot_gate.u_cell_copy_6/GATE
+    4          18        837        514      0.263  u_loop.u_pool/g_slot\[4\].u_slot_gate.u_cell_copy_9/GATE
+    5          18        845        454      0.352  u_loop.u_pool/g_slot\[5\].u_slot_gate.u_cell_copy_5/GATE
+    6          17        756        462      0.326  u_loop.u_pool/g_slot\[6\].u_slot_gate.u_cell_copy_3/GATE
+    7          19        890        479      0.352  u_loop.u_pool/g_slot\[7\].u_slot_gate.u_cell_copy_2/GATE
+
+The slots' copies now span 756 to 919 um by 454 to 514 um, against 906 to 1,173 um by 552 to 666 um, and
+number 17 to 24 a slot against 20 to 27. On the flow's extraction the worst enable slack rose from 0.124 ns to
+0.198 ns. The enables of slot 1 are still the block's ten worst setup endpoints at sign-off (+0.025 ns). The
+enable's structure was not changed: no driver was placed beside each group of copies. The script stops when a
+slot has no copy, which it did on its first run, whose name pattern missed the netlist's escaped brackets.

@@ -64,7 +64,8 @@ Known weaknesses, listed rather than fixed:
   repair buffers' spacing, is not changed (doc/flow.rst, section 6).
 - The SRAMs have a typical view only, so every SRAM path, the SRAM clock arrivals, power and IR drop are
   estimates, with the macros' delays derated by 10% each way.
-- Setup holds by 0.025 ns, with the ECO's setup margin of 0.12 ns; the ECO's extraction has matched sign-off's
+- Setup holds by 0.025 ns, at the clock gate enables of pool slot 1 (its ten worst endpoints), with the ECO's
+  setup margin of 0.12 ns; the ECO's extraction has matched sign-off's
   setup WNS on every run read.
 - The ECO's legalization with locked neighbours failed at a tie cell's padding and legalized every cell.
 - The sign-off command's rtl check is not a full proof: 16 of 13,593 compare points rest on 20,000 random cycles,
@@ -100,6 +101,7 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `python3 scripts/rc_correlation.py DB --fit TABLE` | the layer RC table against OpenRCX extraction on a routed database, and a fitted table |
 | `python3 scripts/stage_margins.py` | each stage's setup WNS against the sign-off WNS and the margins in flow/stage_margins.toml |
 | `ODB=... SPEF=... OUT=... openroad -exit scripts/worst_paths.tcl`, then `scripts/path_stages.py` | the worst setup paths stage by stage against the loop budget |
+| `ODB=... SPEF=... openroad -exit scripts/enable_paths.tcl` | each pool slot's clock gate copies, their span and the worst setup slack at their enables |
 | `openroad -python -exit scripts/cluster_density.py DB` | density of the loop cluster and spread of the pool slots |
 | `openroad -python -exit scripts/layout_picture.py DB PNG` | the layout picture |
 
