@@ -324,12 +324,19 @@ check_platform.py, which is run by hand, passed on the copy of run route2. The k
 route2, and the fit was made on its routed database. The adopted table and the stage margins went through run
 route3. setup.py with another block's limits file has not been run.
 
-Two weaknesses of this block's flow are for the next block to avoid. The global route's antenna repair left
-2,582 diodes on 550 nets, 13 nets with 28 to 63 each: single-load nets from placement and long-wire repair
-buffers 470 to 980 um from their loads, some with 500 um on met1 into an SRAM pin (runs/route3_full_pass.rst,
-section 5). A shorter maximum wire length in repair_design, or buffers beside the SRAM inputs before global
-routing, would attack the cause; neither was run here. And the ECO's legalization with locked neighbours failed
-at a tie cell's padding and fell back to legalizing every cell.
+Two weaknesses of this block's flow are for the next block to avoid. The global route's antenna repair left 2,582
+diodes on 547 nets, 10 nets with 28 to 63 each (scripts/antenna_nets.tcl on the final database): single-load nets
+from placement and long-wire repair buffers, some with 500 um on met1 into an SRAM pin (runs/route3_full_pass.rst,
+section 5). Runs grt4a to grt4e (runs/grt4_antenna_diodes.rst) repeated route3's global route on its clock tree
+database: 2,208 of its 2,339 global-route diodes sit on single-load nets, most of them hops of 200 to 600 um from
+a large repair buffer into a buf_2 or an SRAM input. A maximum wire length of 500 um in repair_design took the
+diodes to 2,159 for 197 buffers, 300 um overflowed global routing, and a met1 adjustment of 0.5 raised them to
+2,781. A buf_6 in place of the 487 small buffers at the end of hops of 200 um or more
+(scripts/grt_hop_receivers.tcl) took them to 1,503 with setup unchanged: the gate area at the end of a hop sets
+the diode count. That swap is for the next block's pre-route hook, judged at its own global route; this block's
+flow does not have it. Buffers beside the SRAM inputs, which carry 632 of the remaining diodes, were not run. And
+the ECO's legalization with locked neighbours failed at a tie cell's padding and fell back to legalizing every
+cell.
 
 7 Project checks
 ================

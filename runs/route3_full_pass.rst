@@ -137,11 +137,14 @@ has a cause that the ECO's repairs did not reach.
   it. OpenSTA's report lists the pin with a slack of -0.16 fF, but does not count it among the violators, which
   is why the ECO's figures read no capacitance miss.
 
-The diodes beside the SRAM pins are the global route's. The final database holds 2,582 diodes on 550 nets, and
-13 nets carry 28 to 63 each. Every net of those read is a single-load net from a placement or long-wire repair
+The diodes beside the SRAM pins are the global route's. The final database holds 2,582 diodes on 547 nets, and
+10 nets carry 28 to 63 each (scripts/antenna_nets.tcl, written after this record, which first gave 550 and 13
+from a count that was not kept). Every net of those read is a single-load net from a placement or long-wire repair
 buffer 470 to 980 um from its load (five SRAM address and data inputs, buffer and flop inputs), on which one
 layer runs several hundred um into a small gate. The diodes are a symptom of those long single-load nets: the
-repair buffers' spacing, not the router, sets them.
+repair buffers' spacing, not the router, sets them. (Runs grt4a to grt4e later tested this at global route:
+a 500 um bound on the spacing removed 8% of the diodes and a buf_6 at the end of each long hop 36%, so the gate
+area at the end of a hop counts more than the spacing; see runs/grt4_antenna_diodes.rst.)
 
 6 Final ECO and sign-off
 ========================
@@ -207,6 +210,9 @@ them, and frozen, rebuilt, levels and faults not applicable.
 
 The placement stage margin is the one item open (signoff/pending). The layout picture of this database is
 doc/img/gds_route3.png, written by scripts/gds_picture.py from the final GDS.
+
+`make signoff` from a clean checkout of the release commit 33ed7a4, every stage built again, gave the same block:
+the same figures, the same final DEF and netlist (run release1-rebuild, runs/release1_rebuild.rst).
 
 7 Pool-slot enable paths, route2 and route3
 ===========================================

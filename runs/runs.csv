@@ -20,3 +20,9 @@ pl4b,,8,"ABC_AREA 1, -noabc, kit adder map",global placement (route2 input; dens
 pl4c,,8,"ABC_AREA 1, -noabc, kit adder map",detailed placement (route2 input; density 0.70 without routability-driven placement),0.229,0,,0 (placed block),,,,pl4_cluster_density.rst
 route3,5e521dd,8,"ABC_AREA 1, -noabc, kit adder map",route ECO (setup margin 0.12; ECO extraction),0.029,0,0.096,0,0,,,route3_full_pass.rst
 route3-final,2a26e63,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (final GDS; ECO with wire splits),0.025,0,0.096,0,0,55566,477074,route3_full_pass.rst
+grt4a,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; route3 settings; 2339 diodes),-0.092,-1.444,0.097,0,,,,grt4_antenna_diodes.rst
+grt4b,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; repair_design max wire length 500 um; 2159 diodes),-0.088,-0.611,0.098,0,,,,grt4_antenna_diodes.rst
+grt4c,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; met1 adjustment 0.5; 2781 diodes),-0.291,-8.468,0.099,0,,,,grt4_antenna_diodes.rst
+grt4d,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route (route3 clock tree database; repair_design max wire length 300 um; stopped with GRT-0116),,,,5,,,,grt4_antenna_diodes.rst
+release1-rebuild,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (make signoff from a clean checkout; every stage built),0.025,0,0.096,0,0,55566,477074,release1_rebuild.rst
+grt4e,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; buf_6 at 487 hop ends of 200 um or more; 1503 diodes),-0.092,-1.250,0.100,0,,,,grt4_antenna_diodes.rst

@@ -16,34 +16,35 @@ from the final GDS.
 
 ## Status
 
-Release 1.0. The block is signed off: `make signoff SIGNOFF_ARGS=--record` on commit 53e555b (the flow of
-2a26e63) gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels and faults not applicable), and the project's scan shift, four-state,
-clock report, floorplan, hand-off and RC correlation checks passed on the same final database. `signoff run
-signoff/vsb_sched.toml --release` on the same database and commit gave SIGNOFF PASS with the release bars (30
-checks passed, the record check among them). One flow result of the project's own is open: the placement stage
-margin (below). Every figure in this section comes from that run, recorded in
-runs/route3_full_pass.rst (sections 5 and 6), runs/runs.csv (row route3-final) and runs/signoff.csv. The run
-used the build folder in which `make final` had built the ECO and finishing stages of 2a26e63 on run route3's
-routed database, whose stage inputs were unchanged; a rebuild of every stage from a clean checkout was not run for
-this release. The release
-commit changes only documents, records and reporting scripts against 53e555b, so the flow's inputs are the same.
+Release 1.0, tag v1.0 on commit 33ed7a4. The block is signed off: `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of 33ed7a4, with an empty build folder and every stage built from the committed files, gave SIGNOFF
+PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's scan
+shift, four-state, clock report, floorplan, hand-off and RC correlation checks passed on its final database (run
+release1-rebuild, runs/release1_rebuild.rst). `signoff run signoff/vsb_sched.toml --release` on that database gave
+SIGNOFF PASS with the release bars (29 checks passed, the record check's 21 items among them). The lock check, not
+applicable in that clone's folder, passed in a lock-only run on the same commit. The rebuild wrote
+runs/signoff.csv again unchanged, and its final DEF and netlist are byte for byte those of the earlier sign-off of
+record, `make signoff` on commit 53e555b in the build folder of run route3 (runs/route3_full_pass.rst section 6).
+One flow result of the project's own is open: the placement stage margin (below). Every figure in this section
+comes from run release1-rebuild and equals that of run route3-final (runs/runs.csv). Commits after 33ed7a4 change
+only documents, records and scripts that no stage reads.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 80 MHz at ss_100C_1v60, OCV 5% | +0.025 ns (func); shift +6.950 ns | route3 sign-off |
-| Hold, every mode and corner | no violation | worst 0.096 ns (ff) | route3 sign-off |
-| Signal slew, capacitance, fanout | 0.5 ns; Liberty limits | no pin over at any corner | route3 sign-off |
-| Clock-pin slew at tt | at most 150 ps | 143.7 ps | route3 sign-off |
-| Port-register skew | 0.5 ns (clk_core), 1.2 ns (clk_reg) at ss | 0.262 ns, 0.046 ns | route3 sign-off |
-| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.573 ns (clock_report.py, sign-off SPEF) | route3 |
-| Antennas, DRC, LVS, routing | clean | clean | route3 sign-off |
-| Power at tt, workload | reported | 91.21 mW, 70.08 mW of it SRAMs with 5 mW per macro added (estimate) | route3 sign-off |
-| Static IR drop | at most 3% per rail | 0.120% VDD, 0.102% VSS | route3 sign-off |
-| Throughput | at least 26.6 Mshots/s | 26.667 Mshots/s (3 cycles a shot) | route3 sign-off |
-| Outline | 4,995,000 to 4,996,000 um2 | 4,995,910 um2, 2547.48 x 1961.12 um die | route3 sign-off |
-| RC correlation | 5% of the period mean, 10% any path | 2.99% and 7.30%, table fitted on route2 | route3 |
-| Stage margins | flow/stage_margins.toml | clock tree 0.047 ns and global route 0.117 ns, within 0.625 ns; placement 0.246 ns, beyond 0.200 ns | route3 |
-| Hand-off model | within 1 ps (setup, hold), 20 ps (clock to output) | 2,286 figures at three corners within | route3 |
+| Core clock, setup | 80 MHz at ss_100C_1v60, OCV 5% | +0.025 ns (func); shift +6.950 ns | release1-rebuild |
+| Hold, every mode and corner | no violation | worst 0.096 ns (ff) | release1-rebuild |
+| Signal slew, capacitance, fanout | 0.5 ns; Liberty limits | no pin over at any corner | release1-rebuild |
+| Clock-pin slew at tt | at most 150 ps | 143.7 ps | release1-rebuild |
+| Port-register skew | 0.5 ns (clk_core), 1.2 ns (clk_reg) at ss | 0.262 ns, 0.046 ns | release1-rebuild |
+| Insertion delay, skew | at most 3.5 ns, 0.6 ns | 3.136 ns, 0.573 ns (clock_report.py, sign-off SPEF) | release1-rebuild |
+| Antennas, DRC, LVS, routing | clean | clean | release1-rebuild |
+| Power at tt, workload | reported | 91.21 mW, 70.08 mW of it SRAMs with 5 mW per macro added (estimate) | release1-rebuild |
+| Static IR drop | at most 3% per rail | 0.120% VDD, 0.102% VSS | release1-rebuild |
+| Throughput | at least 26.6 Mshots/s | 26.667 Mshots/s (3 cycles a shot) | release1-rebuild |
+| Outline | 4,995,000 to 4,996,000 um2 | 4,995,910 um2, 2547.48 x 1961.12 um die | release1-rebuild |
+| RC correlation | 5% of the period mean, 10% any path | 2.99% and 7.30%, table fitted on route2 | release1-rebuild |
+| Stage margins | flow/stage_margins.toml | clock tree 0.047 ns and global route 0.117 ns, within 0.625 ns; placement 0.246 ns, beyond 0.200 ns | release1-rebuild |
+| Hand-off model | within 1 ps (setup, hold), 20 ps (clock to output) | 2,286 figures at three corners within | release1-rebuild |
 
 Closed: setup, hold, slew, capacitance, antennas, clock tree insertion, skew and clock-pin slew, each at its cause
 (runs/route2_full_pass.rst, runs/pl4_cluster_density.rst, runs/route3_full_pass.rst); the fitted layer RC table,
@@ -59,9 +60,12 @@ not reset on the run that it missed; doc/flow.rst, section 4.4, says how a next 
 
 Known weaknesses, listed rather than fixed:
 
-- 2,582 antenna diodes on 550 nets, 13 nets with 28 to 63 each, all long single-load nets from repair buffers
-  470 to 980 um from their loads. The ECO split the five of them that missed slew or capacitance; the cause, the
-  repair buffers' spacing, is not changed (doc/flow.rst, section 6).
+- 2,582 antenna diodes on 547 nets, 10 nets with 28 to 63 each (scripts/antenna_nets.tcl on the final database),
+  nearly all on single-load hops of 200 to 600 um from a large repair buffer into a small gate or an SRAM input.
+  The ECO split the five nets that missed slew or capacitance. At global route on route3's tree, a buf_6 at the
+  end of 487 long hops cut the diodes by 36% with setup unchanged, a 500 um bound on repair's wire length by 8%,
+  and a higher met1 adjustment added diodes (runs grt4a to grt4e, runs/grt4_antenna_diodes.rst). The release flow
+  does not have the swap, which needs a new routed block and sign-off (doc/flow.rst, section 6).
 - The SRAMs have a typical view only, so every SRAM path, the SRAM clock arrivals, power and IR drop are
   estimates, with the macros' delays derated by 10% each way.
 - Setup holds by 0.025 ns, at the clock gate enables of pool slot 1 (its ten worst endpoints), with the ECO's
@@ -102,6 +106,8 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `python3 scripts/stage_margins.py` | each stage's setup WNS against the sign-off WNS and the margins in flow/stage_margins.toml |
 | `ODB=... SPEF=... OUT=... openroad -exit scripts/worst_paths.tcl`, then `scripts/path_stages.py` | the worst setup paths stage by stage against the loop budget |
 | `ODB=... SPEF=... openroad -exit scripts/enable_paths.tcl` | each pool slot's clock gate copies, their span and the worst setup slack at their enables |
+| `ODB=... OUT=... openroad -exit scripts/antenna_nets.tcl` | antenna diodes by net, with each net's loads, length and driver |
+| `scripts/grt_max_wire_length.tcl`, `scripts/grt_hop_receivers.tcl` | experiment hooks for the flow's global route (runs grt4b, grt4d, grt4e); not part of the flow |
 | `openroad -python -exit scripts/cluster_density.py DB` | density of the loop cluster and spread of the pool slots |
 | `openroad -python -exit scripts/layout_picture.py DB PNG` | the layout picture |
 
