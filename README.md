@@ -51,7 +51,8 @@ Closed: setup, hold, slew, capacitance, antennas, clock tree insertion, skew and
 adopted and held on the next routed block; the loop cluster at its planned density (run pl4); the incremental
 route ECO stage, on by default; the hand-off views (`make handoff`) with their checks; the stage-margin check;
 the integration notes (doc/integration.rst) and the flow notes for the next block (doc/flow.rst), with the figures
-of this run.
+of this run; the rebuild of every stage from a clean checkout of the release commit, which gave the same block
+(run release1-rebuild).
 
 Open, in signoff/pending: the placement stage margin. On the final database placement reads 0.246 ns optimistic
 of sign-off against a margin of 0.200 ns (0.258 ns before the ECO). The margin was fixed before the run from the
