@@ -333,10 +333,11 @@ a large repair buffer into a buf_2 or an SRAM input. A maximum wire length of 50
 diodes to 2,159 for 197 buffers, 300 um overflowed global routing, and a met1 adjustment of 0.5 raised them to
 2,781. A buf_6 in place of the 487 small buffers at the end of hops of 200 um or more
 (scripts/grt_hop_receivers.tcl) took them to 1,503 with setup unchanged: the gate area at the end of a hop sets
-the diode count. That swap is for the next block's pre-route hook, judged at its own global route; this block's
-flow does not have it. Buffers beside the SRAM inputs, which carry 632 of the remaining diodes, were not run. And
-the ECO's legalization with locked neighbours failed at a tie cell's padding and fell back to legalizing every
-cell.
+the diode count. Carried through routing and the ECO (run grt4e-full), it left 1,652 diodes and setup +0.013 ns
+with slack, electrical, clock and antenna checks passing; drc, lvs and the rest of sign-off were not run on it.
+That swap is for the next block's pre-route hook, judged at its own global route; this block's flow does not have
+it. Buffers beside the SRAM inputs, which carry 632 of the remaining diodes, were not run. And the ECO's
+legalization with locked neighbours failed at a tie cell's padding and fell back to legalizing every cell.
 
 7 Project checks
 ================

@@ -71,6 +71,47 @@ gate, and on the long nets into the SRAM inputs, whose run-time LEF gives each p
   -1.250 ns against -1.444 ns, hold 0.100 ns and no overflow; two nets were left to detailed routing against one.
   The diodes on buf_2 loads all but went; of the rest, 632 sit on nets into SRAM inputs, 285 on nets into
   sdfrbp_1 and 160 on nets into sdfxtp_2 and _4, for which a buffer beside the pin was not run.
-- The flow of release 1.0 keeps route3's settings. Adopting grt4e's swap needs a new routed block, ECO and
-  sign-off, and a rebuild from a clean checkout, which did not fit in the time beside the release rebuild; the
-  next block can take scripts/grt_hop_receivers.tcl into its pre-route hook and judge it at global route.
+- The flow of release 1.0 keeps route3's settings. Adopting grt4e's swap needs a full sign-off and a rebuild
+  from a clean checkout, which did not fit in this release; the next block can take
+  scripts/grt_hop_receivers.tcl into its pre-route hook and judge it at global route.
+
+5 Run grt4e-full: the swap through routing
+==========================================
+
+To see whether the swap holds through detailed routing, a clone of commit d05e409 with a copy of route3's build
+folder (stamps, results and logs, up to and including the clock tree) ran ``make final`` at eight threads with
+PRE_GLOBAL_ROUTE_TCL set to scripts/grt_hop_receivers.tcl (200 um, buf_6), so that global and detailed routing,
+the route ECO and finishing were built again with the flow of release 1.0 and nothing else changed. It took 99
+minutes: global route 638 s, detailed route 2,956 s (one antenna round of 11 diodes), the ECO 35 minutes.
+
+The ECO's own figures, at ss in func mode:
+
+::
+
+    ECO result stage=before corner=slow mode=func setup_wns=-0.002 setup_tns=-0.002 hold_wns=0.454 slew=145 ...
+    ECO result stage=after corner=slow mode=func setup_wns=0.013 setup_tns=0.000 hold_wns=0.473 slew=0 ...
+    ECO result stage=after antenna_nets=0 antenna_rounds=1 repair_rounds=2 drc=0 rerouted_nets=616 ...
+
+``signoff run signoff/vsb_sched.toml --only parasitics,slack,electrical,clocks,antenna`` on its final database
+passed all five checks (SIGNOFF PARTIAL, not signed off: the other checks were not run, drc, lvs, power and ir
+among them). Against run route3-final:
+
+=============================== ===================== =====================
+Figure                          route3-final          grt4e-full
+=============================== ===================== =====================
+Setup WNS, func, ss             +0.025 ns             +0.013 ns
+Hold WNS (ff)                   0.096 ns              0.094 ns
+Shift setup, ss                 +6.950 ns             +7.065 ns
+Register clock-pin slew, tt     143.7 ps              139.3 ps
+Port-register skew, clk_core    0.262 ns              0.256 ns
+Slew, capacitance, fanout       none over             none over
+Antenna                         clean                 clean
+Diodes, final database          2,582 on 547 nets     1,652 on 404 nets
+Nets with 28 diodes or more     10                    9
+=============================== ===================== =====================
+
+The worst setup endpoint is again a pool slot 1 clock gate enable (u_cell_copy_18/GATE), 12 ps closer to the
+limit; the swap changed routing across the block, and the enable paths were not traced on this database. Of the
+1,652 diodes, 687 sit on nets into SRAM inputs, which the swap does not reach. The swap is left out of the release
+flow: it removed a third of the diodes, gave no class of violation, and cost 12 ps of setup, and it has not been
+through a full sign-off.

@@ -26,3 +26,4 @@ grt4c,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna re
 grt4d,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route (route3 clock tree database; repair_design max wire length 300 um; stopped with GRT-0116),,,,5,,,,grt4_antenna_diodes.rst
 release1-rebuild,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (make signoff from a clean checkout; every stage built),0.025,0,0.096,0,0,55566,477074,release1_rebuild.rst
 grt4e,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; buf_6 at 487 hop ends of 200 um or more; 1503 diodes),-0.092,-1.250,0.100,0,,,,grt4_antenna_diodes.rst
+grt4e-full,d05e409,8,"ABC_AREA 1, -noabc, kit adder map",route ECO and final (route3 tree database; buf_6 at 487 hop ends; 1652 diodes; sign-off slack electrical clocks antenna only),0.013,0,0.094,0,0,,,grt4_antenna_diodes.rst

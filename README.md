@@ -65,8 +65,9 @@ Known weaknesses, listed rather than fixed:
   nearly all on single-load hops of 200 to 600 um from a large repair buffer into a small gate or an SRAM input.
   The ECO split the five nets that missed slew or capacitance. At global route on route3's tree, a buf_6 at the
   end of 487 long hops cut the diodes by 36% with setup unchanged, a 500 um bound on repair's wire length by 8%,
-  and a higher met1 adjustment added diodes (runs grt4a to grt4e, runs/grt4_antenna_diodes.rst). The release flow
-  does not have the swap, which needs a new routed block and sign-off (doc/flow.rst, section 6).
+  and a higher met1 adjustment added diodes (runs grt4a to grt4e, runs/grt4_antenna_diodes.rst). Routed with the
+  swap (run grt4e-full), the block kept 1,652 diodes with setup +0.013 ns and passed slack, electrical, clocks and
+  antenna, the rest of sign-off not run; the release flow does not have the swap (doc/flow.rst, section 6).
 - The SRAMs have a typical view only, so every SRAM path, the SRAM clock arrivals, power and IR drop are
   estimates, with the macros' delays derated by 10% each way.
 - Setup holds by 0.025 ns, at the clock gate enables of pool slot 1 (its ten worst endpoints), with the ECO's
