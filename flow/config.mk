@@ -183,6 +183,16 @@ export OR_SEED = 1
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.2 met4 0.2
 export PRE_GLOBAL_ROUTE_TCL  = $(REPO_ROOT)/flow/hooks/grt_pre.tcl
 
+# Receivers at the end of long hops
+# The hook gives each buf_1, buf_2 or buf_4 at the end of a single-load hop of
+# at least GRT_HOP_LENGTH um from a buf cell the larger input of
+# GRT_HOP_BUFFER (flow/hooks/grt_hop_receivers.tcl). On route3's clock tree
+# database that took the global-route diodes from 2,339 to 1,503 with setup
+# unchanged, and routed through the ECO it left 1,652 diodes against 2,582
+# (runs grt4e and grt4e-full).
+export GRT_HOP_LENGTH = 200
+export GRT_HOP_BUFFER = sky130_fd_sc_hd__buf_6
+
 # Repair on the global routes
 # The flow's own antenna repair is off, since the hook repairs with a margin.
 export GRT_TNS_END_PERCENT   = 20
