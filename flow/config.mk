@@ -181,7 +181,7 @@ export OR_SEED = 1
 # They are set in the global route hook, because the placer reads the
 # floorplan's adjustment.
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.2 met4 0.2
-export PRE_GLOBAL_ROUTE_TCL  = $(REPO_ROOT)/flow/hooks/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(REPO_ROOT)/flow/hooks/grt_stage_pre.tcl
 
 # Receivers at the end of long hops
 # The hook gives each buf_1, buf_2 or buf_4 at the end of a single-load hop of

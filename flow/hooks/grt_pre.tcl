@@ -16,6 +16,3 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # The flow's timing repair after global routing is limited to the worst
 # endpoints, because every pass re-routes the nets that it touches.
 set ::env(TNS_END_PERCENT) $::env(GRT_TNS_END_PERCENT)
-
-# Receivers at the end of long hops
-source [file join [file dirname [info script]] grt_hop_receivers.tcl]
