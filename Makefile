@@ -177,7 +177,7 @@ CI_OUT         = build/ci
 .PHONY: ci test-model signoff-function signoff-early scan-shift fourstate
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stage_margins.py
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function

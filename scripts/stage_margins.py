@@ -17,7 +17,7 @@ MARGINS = REPO_ROOT / "flow" / "stage_margins.toml"
 LOGS = REPO_ROOT / "build" / "orfs" / "logs" / "sky130hd" / "vsb_sched" / "base"
 SIGNOFF_REPORT = REPO_ROOT / "build" / "signoff" / "vsb_sched" / "report.json"
 
-DIRECTIONS = ("optimistic", "pessimistic")
+DIRECTIONS = ("optimistic", "pessimistic", "either")
 SLACK_TEXT = re.compile(r"^\s*(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?) ns\b")
 WORST_SLACK = re.compile(r"^worst slack max (\S+)\s*$")
 
@@ -133,8 +133,16 @@ def signoff_figure(path, check, item):
 # ----------------------------------------------------------------------------
 
 # The offset is counted in the stage's own direction, so it lies in
-# [0, margin] when the stage holds.
+# [0, margin] when the stage holds. A stage whose estimate may read on either
+# side counts it as the stage figure less sign-off, and holds within
+# [-margin, margin].
 def judge(stage, figure, signoff):
+    if stage["direction"] == "either":
+        offset = figure - signoff
+        if abs(offset) > stage["margin_ns"] + 1e-9:
+            side = "above" if offset > 0 else "below"
+            return offset, f"{abs(offset):.3f} ns {side} sign-off, margin {stage['margin_ns']:.3f} ns either way"
+        return offset, ""
     offset = figure - signoff if stage["direction"] == "optimistic" else signoff - figure
     if offset < -1e-9:
         return offset, f"reads {'lower' if stage['direction'] == 'optimistic' else 'higher'} than sign-off"

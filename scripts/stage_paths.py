@@ -8,6 +8,7 @@ import argparse
 import json
 import os
 import re
+import statistics
 import subprocess
 import sys
 import tempfile
@@ -319,12 +320,29 @@ def main():
     same = func["endpoint"] == head["endpoint"] and abs(func["slack"] - head["slack"]) < 5e-13
     report.append(f"placement WNS with scan_en and test_mode at 0: {ns(func['slack']):.3f} ns at {func['endpoint']}"
                   f" ({'the same path: a func path' if same else 'another path: the figure is not a func path'})")
+    timing = ("sign-off SPEF" if args.spef else "no SPEF: placement estimate with the layer RC table, so"
+              " 'sign-off' below means this database's own estimate")
+    report.append(f"final database {args.final} timed with {timing}")
     report.append(f"sign-off WNS (func, ss) {ns(final_worst[0]['slack']):.3f} ns at {final_worst[0]['endpoint']}")
     report.append("")
     report.append("Columns in ns: slack at placement and sign-off, offset (placement less sign-off), launch and")
     report.append("capture clock latency at sign-off, change of the data path from placement (placement's worst")
     report.append("only), skew (launch less capture less CRPR), change of setup time plus uncertainty, and the")
     report.append("cells of the sign-off data path added or resized after placement.")
+    skews, growths, offsets = [], [], []
+    for check in place_worst:
+        t = terms(final_by_end[check["endpoint"]], False)
+        p = place_terms[check["endpoint"]]
+        skews.append(t["launch"] - t["capture"] - t["crpr"])
+        growths.append(t["data"] - p["data"])
+        offsets.append(p["slack"] - t["slack"])
+    ordered = sorted(skews)
+    report.append("")
+    report.append(f"Over placement's {len(skews)} worst endpoints: skew mean {statistics.mean(skews):.3f},"
+                  f" median {statistics.median(skews):.3f},"
+                  f" 90th percentile {ordered[min(len(ordered) - 1, int(0.9 * len(ordered)))]:.3f},"
+                  f" max {ordered[-1]:.3f}; data path change mean {statistics.mean(growths):+.3f};"
+                  f" offset mean {statistics.mean(offsets):+.3f} ns")
     for title, checks in (("Placement's worst endpoints", place_worst), ("Sign-off's worst endpoints", final_worst)):
         lines, notes = table([check["endpoint"] for check in checks], place_slacks, place_terms, final_by_end, masters)
         report.append("")
