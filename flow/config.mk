@@ -202,6 +202,12 @@ export POST_GLOBAL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/grt_post.tcl
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# The detailed route's antenna repair legalizes its diodes in a session of its
+# own, which needs the tie padding too: without it two diodes abutted a conb_1
+# (run grt4e-rebuild), and the route ECO, which locks the unchanged cells,
+# could not legalize around them.
+export PRE_DETAIL_ROUTE_TCL = $(REPO_ROOT)/flow/hooks/tie_padding.tcl
+
 # Each round after detailed routing repairs the nets that the routes made
 # longer than their guides, then routes them again. One round left 9 nets
 # (run route2).

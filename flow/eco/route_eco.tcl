@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set ::eco_rerouted [dict create]
+set ::eco_moved_cells 0
 
 # ----------------------------------------------------------------------------
 # Net names
@@ -196,5 +197,5 @@ foreach name [dict keys $::eco_rerouted] {
     }
 }
 puts "ECO result stage=after antenna_nets=$antenna_nets antenna_rounds=$rounds repair_rounds=[expr {$repair_round - 1}]\
-      drc=$::eco_drc rerouted_nets=[dict size $::eco_rerouted] rerouted_clock_nets=$clock_nets\
+      drc=$::eco_drc rerouted_nets=[dict size $::eco_rerouted] rerouted_clock_nets=$clock_nets moved_cells=$::eco_moved_cells\
       runtime_min=[expr {([clock seconds] - $start_time) / 60}]"

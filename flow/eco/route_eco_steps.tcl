@@ -361,29 +361,51 @@ proc instance_masters {} {
 }
 
 # Cells that kept their master are locked through legalization, so that only
-# new and resized cells move. Where that finds no room, every cell may move.
+# new and resized cells move. A locked cell that already breaks a padding
+# stops it (DPL-0033): the routed database of run grt4e-rebuild had two
+# antenna diodes of the detailed route's repair abutting a conb_1, since that
+# stage legalized them without the tie padding, and every cell was legalized
+# instead. The route stage now sets the padding (PRE_DETAIL_ROUTE_TCL). Should
+# a legalization with locked neighbours still fail, every cell may move, and
+# the log says so.
 proc legalize {masters} {
+    set block [ord::get_db_block]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            lappend free $inst
         }
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
     }
     set failed [catch {detailed_placement; check_placement -verbose} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-
-    # A new cell beside a locked tie cell can break the tie cell's padding,
-    # which only a legalization of every cell clears.
     if {$failed} {
         puts "ECO: legalization with locked neighbours failed ($message), legalizing all cells"
         detailed_placement
         check_placement -verbose
     }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    set ::eco_moved_cells [expr {$::eco_moved_cells + $moved}]
+    puts "ECO: legalization with [llength $free] cells free and [llength $locked] locked moved $moved cells"
 }
 
 # A net's pins, each with its cell's master, origin and orientation
