@@ -28,21 +28,3 @@ set_input_delay  {*}$reg_clock -max [expr {0.40 * $reg_period}] -add_delay $test
 set_input_delay  {*}$reg_clock -min 0.0 -add_delay $test_inputs
 set_false_path -from [get_clocks clk_core] -through $test_inputs -to [get_clocks clk_reg]
 set_false_path -from [get_clocks clk_reg]  -through $test_inputs -to [get_clocks clk_core]
-
-# ----------------------------------------------------------------------------
-# Local skew before the tree
-# ----------------------------------------------------------------------------
-
-# Until the tree is built the clocks are ideal, and the floorplan's repair,
-# timing-driven placement and the placement figure see no skew between launch
-# and capture. The loop-stage budget allows the tree 0.2 ns of local skew
-# (vsb_sched specification, section 6.1), which is added to the 0.375 ns of
-# clocks_func.sdc until then; on the clock tree database of release 1.0 the
-# placement's 100 worst clk_core endpoints got 0.12 ns on average and 0.30 ns
-# at the 90th percentile (vsb_sched flow set-up, section 4.1). The tree stage
-# reads this file again with the tree built, which leaves clocks_func.sdc's
-# uncertainty alone.
-set placement_local_skew 0.2
-if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
-    set_clock_uncertainty -setup [expr {0.375 + $placement_local_skew}] [get_clocks clk_core]
-}

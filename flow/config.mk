@@ -117,7 +117,13 @@ export IO_PLACER_V           = met2
 # of the placed block has no overflow without it.
 export PLACE_DENSITY          = 0.70
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(REPO_ROOT)/flow/hooks/detail_place_pre.tcl
+
+# Local skew in the placement figure
+# The loop-stage budget's local skew is added to the setup uncertainty for
+# the stage's figure, after the placer and its repair have run
+# (flow/hooks/detail_place_pre.tcl).
+export PLACE_LOCAL_SKEW = 0.2
 
 # Chains are stitched after global placement, since the floorplan places
 # every pin and the flow then skips its placement without pins. The
