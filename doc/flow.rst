@@ -18,14 +18,19 @@ views       build/views                        flow/views/make_sram_views.py
 synth       1_synth.odb, 1_2_yosys.v           ABC_AREA = 1, -noabc, kit adder map, hierarchical
 floorplan   2_floorplan.odb                    flow/floorplan/floorplan.py, flow/pdn/pdn.tcl, scan flop
                                                swap, taps
-place       3_place.odb                        chain stitching and placement checks after global
-                                               placement, conb_1 padding
+place       3_place.odb                        the loop-stage budget's local skew (0.2 ns) added to the
+                                               setup uncertainty until the tree is built
+                                               (constraints/vsb_sched.sdc), chain stitching and
+                                               placement checks after global placement, conb_1 padding
 cts         4_cts.odb                          flow/hooks/cts_trunk.tcl builds the clk_core tree (gate
                                                copies, leaf buffers, 64 taps, clkinv_16 tree and trunk
                                                from the southwest corner, balanced by sizing); SDC read
                                                again after the tree, timing repair
-route       5_3_fillcell.odb                   layer capacities, antenna repair with a 30% margin on the
-                                               global routes, detailed route, filler cells
+route       5_3_fillcell.odb                   layer capacities, buf_6 at the end of long single-load
+                                               hops (flow/hooks/grt_hop_receivers.tcl), antenna repair
+                                               with a 30% margin on the global routes, detailed route
+                                               with the conb_1 padding for its antenna diodes, filler
+                                               cells
 eco         5_route.odb                        flow/eco/route_eco.tcl (ECO_ENABLE = 1): repair against
                                                OpenRCX extraction of the routed wires, only the changed
                                                nets routed again (section 5); with ECO_ENABLE = 0,

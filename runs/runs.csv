@@ -27,3 +27,6 @@ grt4d,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route (route3 clock t
 release1-rebuild,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (make signoff from a clean checkout; every stage built),0.025,0,0.096,0,0,55566,477074,release1_rebuild.rst
 grt4e,33ed7a4,8,"ABC_AREA 1, -noabc, kit adder map",global route with antenna repair (route3 clock tree database; buf_6 at 487 hop ends of 200 um or more; 1503 diodes),-0.092,-1.250,0.100,0,,,,grt4_antenna_diodes.rst
 grt4e-full,d05e409,8,"ABC_AREA 1, -noabc, kit adder map",route ECO and final (route3 tree database; buf_6 at 487 hop ends; 1652 diodes; sign-off slack electrical clocks antenna only),0.013,0,0.094,0,0,,,grt4_antenna_diodes.rst
+grt4e-rebuild,d08dc9c,8,"ABC_AREA 1, -noabc, kit adder map",sign-off slack only (rebuild from an empty build folder; release 1.0 placement and tree; buf_6 hop swap; 1652 diodes; ECO 616 nets rerouted and 77 cells moved),0.013,0,0.094,0,0,,,pl5_placement_skew.rst
+pl5a,2f1a48f,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.12 ns of local skew in the SDC until the tree; placement -0.008; clock tree -0.007; 1407 diodes),-0.133,-2.050,0.102,0,,,,pl5_placement_skew.rst
+pl5b,4424de8,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.2 ns of local skew in the SDC until the tree; placement -0.749; clock tree -0.010; 1551 diodes),-0.115,-0.311,0.103,0,,,,pl5_placement_skew.rst
