@@ -405,7 +405,6 @@ proc legalize {masters} {
         }
     }
     set ::eco_moved_cells [expr {$::eco_moved_cells + $moved}]
-    set ::eco_free_cells $free
     puts "ECO: legalization with [llength $free] cells free and [llength $locked] locked moved $moved cells"
 }
 
@@ -442,55 +441,6 @@ proc unwire_changed_nets {pins_before} {
         }
     }
     puts "ECO: wires of $unwired changed nets removed"
-    unwire_neighbours
-}
-
-# A new or resized cell takes access points from its neighbours' pins, and
-# the router then stopped on an unchanged neighbour whose pin had none left
-# among the kept wires (DRT-1231 on u_timing/g_entry[6].cost[10]'s RESET_B in
-# the second round of run route4). The nets of every cell that overlaps a
-# legalized cell's box, widened by a row above and below and 5 um to each
-# side, lose their wires too and are routed again.
-proc unwire_neighbours {} {
-    set block [ord::get_db_block]
-    if {![info exists ::eco_free_cells]} {
-        return
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set boxes {}
-    foreach inst $::eco_free_cells {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - 5 * $dbu}] [expr {[$box yMin] - $row_height}] \
-                           [expr {[$box xMax] + 5 * $dbu}] [expr {[$box yMax] + $row_height}]]
-    }
-    set unwired 0
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set near 0
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr unwired
-            }
-        }
-    }
-    puts "ECO: wires of $unwired nets beside [llength $::eco_free_cells] legalized cells removed"
 }
 
 # ----------------------------------------------------------------------------
