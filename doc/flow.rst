@@ -18,10 +18,10 @@ views       build/views                        flow/views/make_sram_views.py
 synth       1_synth.odb, 1_2_yosys.v           ABC_AREA = 1, -noabc, kit adder map, hierarchical
 floorplan   2_floorplan.odb                    flow/floorplan/floorplan.py, flow/pdn/pdn.tcl, scan flop
                                                swap, taps
-place       3_place.odb                        the loop-stage budget's local skew (0.2 ns) added to the
-                                               setup uncertainty until the tree is built
-                                               (constraints/vsb_sched.sdc), chain stitching and
-                                               placement checks after global placement, conb_1 padding
+place       3_place.odb                        chain stitching and placement checks after global
+                                               placement, conb_1 padding, the loop-stage budget's local
+                                               skew (0.2 ns) in the setup uncertainty of the stage's
+                                               figure (flow/hooks/detail_place_pre.tcl)
 cts         4_cts.odb                          flow/hooks/cts_trunk.tcl builds the clk_core tree (gate
                                                copies, leaf buffers, 64 taps, clkinv_16 tree and trunk
                                                from the southwest corner, balanced by sizing); SDC read
@@ -116,38 +116,57 @@ capacitance of the clock layers (0.167 fF/um for met3 and met4).
 
 Each of placement, clock tree and global routing has a setup margin against the sign-off WNS (setup, func mode,
 ss_100C_1v60). A stage holds when its WNS lies on the side of the sign-off WNS that its direction names, at most
-its margin away. A pessimistic estimate reads lower than sign-off and an optimistic one higher. The margins are
-set for the adopted layer RC table. They stand in flow/stage_margins.toml, which scripts/stage_margins.py reads,
-so that the check and the next block take them from the same file.
+its margin away; a stage judged either way holds within its margin on both sides. A pessimistic estimate reads
+lower than sign-off and an optimistic one higher. The margins are set for the adopted layer RC table. They stand
+in flow/stage_margins.toml, which scripts/stage_margins.py reads, so that the check and the next block take them
+from the same file.
 
 4.1 Margins
 -----------
 
-The margins and what each estimate leaves out are given below.
+The margins, their basis and what each estimate leaves out are given below. They were committed before run
+route4, the release 1.1 run, and none was set on it.
 
-============ ======== =========== ===================================== ======================================
-Stage        Margin   Direction   Derived from                          Left out of the estimate
-============ ======== =========== ===================================== ======================================
-Placement    0.200 ns optimistic  the local skew of the loop-stage      the clock tree (ideal clocks, so no
-                                  budget                                local skew and no derate on the clock
-                                                                        paths), the repair after the tree,
-                                                                        routing detours
-Clock tree   0.625 ns pessimistic 5% of the period, the mean limit of   routing detours and coupling, the
-                                  the RC correlation                    repair after global routing, antenna
-                                                                        diodes
-Global route 0.625 ns pessimistic 5% of the period, as for the clock    detailed-route geometry and coupling,
-                                  tree                                  the diodes of detailed routing,
-                                                                        extraction at sign-off
-============ ======== =========== ===================================== ======================================
+============ ======== =========== ======================================= ====================================
+Stage        Margin   Direction   Derived from                            Left out of the estimate
+============ ======== =========== ======================================= ====================================
+Placement    0.100 ns either      route3's offset of 0.246 ns less the    the tree's local skew where it
+                                  0.2 ns of local skew now in the figure, differs from the budget, the clock
+                                  and the spread of the ECO's final WNS   gate copies and their enable trees,
+                                  (0.013 to 0.029 ns), rounded up         the repair after the tree, detours
+Clock tree   0.175 ns pessimistic the offsets of route3 (0.047 ns) and    routing detours and coupling, the
+                                  grt4e-full (0.035 ns), plus the ECO's   repair after global routing, antenna
+                                  setup margin (0.12 ns), rounded up      diodes
+Global route 0.250 ns pessimistic the offsets of route3 (0.117 ns) and    detailed-route geometry and
+                                  grt4e-full (0.105 ns), plus the ECO's   coupling, the diodes of detailed
+                                  setup margin, rounded up                routing, extraction at sign-off
+============ ======== =========== ======================================= ====================================
 
-Placement is timed with ideal clocks, so it misses the tree's local skew, which the loop-stage budget allows at
-0.2 ns (vsb_sched specification, section 6.1). After the tree both figures time the built tree with wires
-estimated from the layer RC table, and they differ from sign-off mainly by the table's error against extraction.
-The RC correlation holds that error to 5% of the period on average over the 500 worst setup paths, which sets
-both margins at 0.625 ns. On run route2 the adopted table read above extraction on each of the 500 paths, by
-3.57% of the period (0.45 ns) on average, so both figures are expected to read pessimistic. Note that the
-flow's SDC sets no case analysis on scan_en and test_mode, so a stage figure can also come from a shift path
-timed at the functional clocks, which sign-off in func mode does not time.
+Placement times ideal clocks. Run pl5 (runs/pl5_placement_skew.rst) traced its offset on release 1.0 path by
+path with scripts/stage_paths.py: placement's worst endpoints are the lanes' cost_sum registers, which at
+sign-off keep most of their slack, and the tree launches them 0.147 ns later than it captures them on average
+over placement's 100 worst endpoints (median 0.152 ns, 90th percentile 0.255 ns). Sign-off's worst endpoints are
+the pool slot clock gate copies' enables, which placement times as one gate with 1.8 ns of slack, since the
+copies, their enable trees and their 0.35 to 0.74 ns of skew exist only from the tree on. So the two figures come
+from different paths, and what can be brought into the placement figure is the skew of its own paths.
+
+The detailed placement hook (flow/hooks/detail_place_pre.tcl) adds PLACE_LOCAL_SKEW, the loop-stage budget's
+0.2 ns of local skew (vsb_sched specification, section 6.1), to the 0.375 ns of setup uncertainty, after global
+placement and its repair. That takes 0.2 ns of route3's 0.246 ns out of the offset and leaves 0.046 ns, which
+the margin covers with the spread of the sign-off end point. The skew is kept out of the placer and its repair:
+with it in the SDC from the floorplan on, timing-driven placement moved the figure by 0.279 ns for 0.12 ns
+added and by 1.020 ns for 0.2 ns added, while the clock tree stage read within 15 ps of release 1.0 (runs pl5a
+and pl5b), so no margin of that figure would predict sign-off. With the skew only in the figure, the remainder
+may read on either side, hence the two-sided margin.
+
+After the tree both figures time the built tree with wires estimated from the layer RC table. What they leave
+out are routing detours and coupling, which take slack, and the repairs that follow them, which give it back:
+the global route repair and the route ECO, which repairs setup with a margin of 0.12 ns (ECO_SETUP_MARGIN), so
+that the sign-off WNS can land up to that much above the figure that the repairs started from. Each margin is
+the larger measured offset with the adopted table plus that 0.12 ns, rounded up to 25 ps; the 0.625 ns of
+release 1.0 was 13 and 5 times the measured offsets. The flow's SDC sets no case analysis on scan_en and
+test_mode, so a stage figure can also come from a shift path timed at the functional clocks; on release 1.0 the
+placement figure was a func path (section 4.5).
 
 4.2 Figures read
 ----------------
@@ -213,8 +232,9 @@ figure, with ideal clocks, hides the tree.
 4.4 Run route3
 --------------
 
-Run route3 is the first full pass with the adopted table, and the margins were fixed before it. Its figures on
-the final database (commit 2a26e63, sign-off setup WNS +0.025 ns) are given below.
+Run route3 is the first full pass with the adopted table, and the margins of release 1.0 (placement 0.200 ns
+optimistic, clock tree and global route 0.625 ns pessimistic) were fixed before it. Its figures on the final
+database (commit 2a26e63, sign-off setup WNS +0.025 ns) are given below.
 
 =================== ============== ============ ========== ==========
 Stage               Setup WNS, ns  Offset, ns   Margin, ns Result
@@ -229,12 +249,48 @@ Sign-off            +0.025
 
    stage_margins: FAIL, placement 0.246 ns beyond sign-off, margin 0.200 ns
 
-With the adopted table the clock tree and global route now read within about 0.1 ns of sign-off, pessimistic as
-expected. Placement reads optimistic by more than its margin, here and before the ECO (0.258 ns). The margin was
-set from the loop-stage budget's 0.2 ns of local skew, but the built tree has 0.573 ns of skew over all clk_core
-sinks, which a placement estimate with ideal clocks cannot see. Which paths carry the difference was not read. The margin is not changed on the
-run that it missed, and stays open for this block. A next block should set its placement margin from the
-offsets measured here (0.258 and 0.246 ns) and its own tree's skew before its final run, and judge it there.
+With the adopted table the clock tree and global route read within about 0.1 ns of sign-off, pessimistic as
+expected. Placement read optimistic by more than its margin, here and before the ECO (0.258 ns); the margin was
+not changed on the run that it missed. Release 1.1 traced the cause (section 4.1) and set the margins again.
+
+4.5 Runs pl5a and pl5b
+----------------------
+
+Two runs put the local skew into the flow's SDC until the tree is built, so that placement and its repair would
+work against it, and were judged at placement and global route. The flow's figures are given below; both were
+stopped in detailed routing (runs/pl5_placement_skew.rst).
+
+=================== =========== =========== =========== ============ ============
+Run                 Added, ns   Placement   Clock tree  Global route Diodes (GRT)
+=================== =========== =========== =========== ============ ============
+release 1.0 tree    none        +0.271      -0.022      -0.092       1,503
+pl5a                0.12        -0.008      -0.007      -0.133       1,407
+pl5b                0.20        -0.749      -0.010      -0.115       1,551
+=================== =========== =========== =========== ============ ============
+
+In both runs the placement figure's worst path is a lane's cost_sum register, a func path, with the same slack
+when scan_en and test_mode are held at 0. The global route figures of the release 1.0 tree are with the buf_6
+swap at long hop ends (run grt4e-rebuild).
+
+4.6 Run route4
+--------------
+
+Run route4 (commit e1dca4e, from a clean checkout) is the first with the margins of section 4.1, committed
+before it. Its stage figures are below; the run stopped in the route ECO (section 5), so it has no sign-off WNS
+to judge them against. The release 1.0 sign-off WNS of +0.025 ns and grt4e-rebuild's +0.013 ns, whose flows share
+route4's stages up to global routing, are given for reference only.
+
+=================== ============== =========================== ========== ===========
+Stage               Setup WNS, ns  Offset to +0.013 / +0.025   Margin, ns Direction
+=================== ============== =========================== ========== ===========
+Placement           +0.071         +0.058 / +0.046             0.100      either
+Clock tree          -0.022         0.035 / 0.047               0.175      pessimistic
+Global route        -0.092         0.105 / 0.117               0.250      pessimistic
+=================== ============== =========================== ========== ===========
+
+The placement figure came out as the margin's derivation expects: release 1.0's figure less the 0.2 ns of
+local skew, since the placer and its repair are release 1.0's. Whether the margins hold is open until a run of
+this flow is signed off.
 
 5 Route ECO
 ===========
@@ -253,8 +309,9 @@ that it changes. Its settings are in the ECO section of flow/config.mk, and its 
    slew or capacitance limit split by an ECO_WIRE_BUFFER (flow/eco/wire_split.tcl); setup repair in func mode
    with ECO_SETUP_MARGIN; drivers sized up again where setup repair put a pin over its slew limit; hold repair
    with the test controls free and ECO_HOLD_MARGIN; SRAM inputs and gates over the antenna ratio buffered or
-   sized. Unchanged cells are locked through legalization, the wires of every net whose pins changed or moved
-   are removed, and the global and detailed routers route those nets only. A round after the first starts from a
+   sized. Unchanged cells are locked through legalization, the wires of every net whose pins changed or moved,
+   and of every net of the cells beside a legalized cell, are removed, and the global and detailed routers
+   route those nets only. A round after the first starts from a
    new extraction and is skipped when that shows nothing to repair.
 4. Antenna rounds, up to ECO_ANTENNA_ROUNDS: diodes, buffers and sizing, each followed by a detailed route.
 5. Filler cells, supply pins, and a last extraction whose figures the log gives as "ECO result stage=after".
@@ -268,8 +325,18 @@ The ECO has limits that the next block should know. repair_design buffers by its
 so on a routed net whose wire sets the slew it may see nothing to mend; wire_split.tcl covers those. OpenSTA
 lists an SRAM output over its capacitance limit on one edge with a negative slack but does not count it among
 the violators, so wire_split.tcl reads the whole report and not the violators alone. The antenna rounds add
-diodes after the last repair, so the margins must cover their load. When legalization with locked neighbours
-fails (DPL-0033 at a tie cell's padding), every cell is legalized, which moves more cells and reroutes more nets.
+diodes after the last repair, so the margins must cover their load. Legalization with locked neighbours
+failed in route3, grt4e-full and grt4e-rebuild (DPL-0033): the detailed route stage's antenna repair had placed
+two diodes against a conb_1 in a session without the tie padding, and a locked tie cell cannot be legalized. The
+route stage now reads flow/hooks/tie_padding.tcl before detailed routing, and in run route4 both rounds
+legalized with locked neighbours (72 cells free and 60 moved, then 9 free and 6 moved). The ECO logs the cells
+that each legalization moves and their sum on its last line. Should the legalization still fail, every cell is
+legalized, and the log says so.
+
+The ECO's detailed route can stop on a pin without access point (DRT-1231) on a cell that the ECO did not touch.
+It did so in route4's second round, on a flop's reset pin, and a failed detailed route cannot be run again in the
+same session. Unwiring the nets of the cells beside each legalized cell (run route4b) made the same pin fail one
+round earlier, once its net was among them, and was taken out. The cause is open (runs/route4_release11.rst).
 
 6 Set-up for the next block
 ===========================
@@ -292,9 +359,13 @@ Layer RC table   flow/rc/layer_rc.tcl               as adopted from run route2 a
                                                     correlated again with scripts/rc_correlation.py on the
                                                     next block's first routed database, and fitted again only
                                                     if it fails
-Stage margins    flow/stage_margins.toml,           clock tree and global route as they are; the placement
-                 scripts/stage_margins.py           margin missed on run route3 and is set again from its
-                                                    offsets (section 4.4)
+Stage margins    flow/stage_margins.toml,           on the same basis (section 4.1): each margin from the
+                 scripts/stage_margins.py,          measured offsets with the adopted table, what the estimate
+                 scripts/stage_paths.py             leaves out and the repairs after it; PLACE_LOCAL_SKEW from
+                                                    the next block's own loop budget, checked against its own
+                                                    tree with stage_paths.py
+Hop receivers    flow/hooks/grt_hop_receivers.tcl,  as they are, judged again at the next block's global
+                 GRT_HOP_LENGTH, GRT_HOP_BUFFER     route
 Route ECO        flow/eco/, the ECO section of      as they are, with ECO_SETUP_MARGIN set again from the
                  flow/config.mk                     next block's first ECO against its sign-off
 SRAM views       flow/views/make_sram_views.py      only for the same two macros, which the script names
@@ -326,23 +397,24 @@ Constraints              constraints/                               this block's
 
 The set-up has run on this block only. setup.py builds the platform copy at every `make platform`, and
 check_platform.py, which is run by hand, passed on the copy of run route2. The kit-rule table went through run
-route2, and the fit was made on its routed database. The adopted table and the stage margins went through run
-route3. setup.py with another block's limits file has not been run.
+route2, and the fit was made on its routed database. The adopted table and release 1.0's stage margins went through run
+route3; the margins of section 4.1 went through route4's placement, clock tree and global route stages, but no
+sign-off of that run exists. setup.py with another block's limits file has not been run.
 
-Two weaknesses of this block's flow are for the next block to avoid. The global route's antenna repair left 2,582
-diodes on 547 nets, 10 nets with 28 to 63 each (scripts/antenna_nets.tcl on the final database): single-load nets
-from placement and long-wire repair buffers, some with 500 um on met1 into an SRAM pin (runs/route3_full_pass.rst,
-section 5). Runs grt4a to grt4e (runs/grt4_antenna_diodes.rst) repeated route3's global route on its clock tree
-database: 2,208 of its 2,339 global-route diodes sit on single-load nets, most of them hops of 200 to 600 um from
-a large repair buffer into a buf_2 or an SRAM input. A maximum wire length of 500 um in repair_design took the
-diodes to 2,159 for 197 buffers, 300 um overflowed global routing, and a met1 adjustment of 0.5 raised them to
-2,781. A buf_6 in place of the 487 small buffers at the end of hops of 200 um or more
-(scripts/grt_hop_receivers.tcl) took them to 1,503 with setup unchanged: the gate area at the end of a hop sets
-the diode count. Carried through routing and the ECO (run grt4e-full), it left 1,652 diodes and setup +0.013 ns
-with slack, electrical, clock and antenna checks passing; drc, lvs and the rest of sign-off were not run on it.
-That swap is for the next block's pre-route hook, judged at its own global route; this block's flow does not have
-it. Buffers beside the SRAM inputs, which carry 632 of the remaining diodes, were not run. And the ECO's
-legalization with locked neighbours failed at a tie cell's padding and fell back to legalizing every cell.
+The weaknesses of this block's flow that the next block inherits are below.
+
+- Antenna diodes. Release 1.0's global route antenna repair left 2,582 diodes on 547 nets on its final database
+  (scripts/antenna_nets.tcl), nearly all on single-load hops of 200 to 600 um from a large repair buffer into a
+  small gate or an SRAM input (runs/grt4_antenna_diodes.rst): the gate area at the end of a hop sets the diode
+  count. The flow now gives the buf_1, buf_2 and buf_4 at the end of such hops of GRT_HOP_LENGTH (200 um) or
+  more a GRT_HOP_BUFFER (buf_6) in the global route stage (flow/hooks/grt_hop_receivers.tcl), which took the
+  global-route diodes on release 1.0's tree from 2,339 to 1,503 with setup unchanged (runs grt4e and route4), and
+  left 1,652 on the final database of run grt4e-rebuild. What remains sits mainly on nets into SRAM inputs (687
+  diodes there), which the swap does not reach, and on hops into flops; buffers beside those pins were not run.
+  A maximum wire length of 500 um in repair_design gave 2,159 diodes for 197 buffers, 300 um overflowed global
+  routing, and a met1 adjustment of 0.5 raised them to 2,781.
+- The route ECO's detailed route can stop on a pin without access point (section 5), and it did on route4.
+- The flow on main has not been through a full sign-off: its release run (route4) stopped in the ECO.
 
 7 Project checks
 ================
@@ -369,7 +441,12 @@ rc_correlation.py              estimated against extracted path delay           
                                                                                 database, too few paths
 stage_margins.py               each stage's setup WNS within its margin of      a sign-off report with the setup
                                sign-off                                         figure garbled, a clock tree log
-                                                                                cut before the hook's result
+                                                                                cut before the hook's result; a
+                                                                                two-sided stage 0.23 ns above
+                                                                                and below sign-off
+                                                                                (tests/test_stage_margins.py)
+stage_paths.py                 placement against sign-off by endpoint, term by  a SPEF with a syntax error
+                               term                                             (STA-1670)
 power_groups.py                power by group from the sign-off instance table  a table with a line of four
                                                                                 fields
 tests/test_model.py            the reference model on hand-worked cases         a model without the first-word

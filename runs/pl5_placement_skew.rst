@@ -95,10 +95,11 @@ pl5b                0.20        -0.453      -0.695      -0.749      -0.010      
 
 The placement figure should have moved by the amount added. It moved by 0.279 ns with 0.12 ns added, and by
 1.020 ns with 0.2 ns added, where lane 0's cost_sum paths came out at -0.749 ns. After the tree's repair both
-read within 15 ps of release 1.0. Timing-driven placement, which weights nets by their slack, answers the added uncertainty in a way that the figure does not predict: in pl5b lane 0 was placed
-about 0.8 ns worse, and the repair after the tree recovered it. A margin for that figure would have to cover
-swings of most of a nanosecond. Global routing had no overflow in either run, with 490 and 485 hop receivers
-swapped and 1,407 and 1,551 diodes, against 1,503 on release 1.0's tree.
+read within 15 ps of release 1.0. Timing-driven placement, which weights nets by their slack, answers the added
+uncertainty in a way that the figure does not predict: in pl5b lane 0 was placed about 0.8 ns worse, and the
+repair after the tree recovered it. A margin for that figure would have to cover swings of most of a nanosecond.
+Global routing had no overflow in either run, with 490 and 485 hop receivers swapped and 1,407 and 1,551 diodes,
+against 1,503 on release 1.0's tree.
 
 pl5a was run with margins committed beforehand that expected an optimistic placement figure (0.20 ns), and pl5b
 with the two-sided 0.25 ns margin that pl5a's move suggested; each was stopped in detailed routing once its

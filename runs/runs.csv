@@ -30,3 +30,5 @@ grt4e-full,d05e409,8,"ABC_AREA 1, -noabc, kit adder map",route ECO and final (ro
 grt4e-rebuild,d08dc9c,8,"ABC_AREA 1, -noabc, kit adder map",sign-off slack only (rebuild from an empty build folder; release 1.0 placement and tree; buf_6 hop swap; 1652 diodes; ECO 616 nets rerouted and 77 cells moved),0.013,0,0.094,0,0,,,pl5_placement_skew.rst
 pl5a,2f1a48f,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.12 ns of local skew in the SDC until the tree; placement -0.008; clock tree -0.007; 1407 diodes),-0.133,-2.050,0.102,0,,,,pl5_placement_skew.rst
 pl5b,4424de8,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.2 ns of local skew in the SDC until the tree; placement -0.749; clock tree -0.010; 1551 diodes),-0.115,-0.311,0.103,0,,,,pl5_placement_skew.rst
+route4,e1dca4e,8,"ABC_AREA 1, -noabc, kit adder map",route ECO (clean checkout; placement +0.071 with 0.2 ns local skew in the figure; clock tree -0.022; global route -0.092 with 1503 diodes; ECO stopped in round 2 on DRT-1231),-0.076,-0.211,0.473,0,,,,route4_release11.rst
+route4b,172c45b,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (nets beside legalized cells unwired; stopped in round 1 on DRT-1231 at the same pin),,,,,,,,route4_release11.rst

@@ -1,0 +1,85 @@
+route4: the release 1.1 run, stopped in the route ECO
+=====================================================
+
+1 Run
+=====
+
+Run route4 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a fresh clone of commit e1dca4e with an
+empty build folder: release 1.0's flow with the placement figure's local skew (flow/hooks/detail_place_pre.tcl,
+PLACE_LOCAL_SKEW = 0.2), the buf_6 swap at long hop ends in the global route stage
+(flow/hooks/grt_hop_receivers.tcl), the tie padding in the detailed route stage (PRE_DETAIL_ROUTE_TCL), the route
+ECO's count of moved cells, and the margins of flow/stage_margins.toml as committed before it (placement 0.10 ns
+either way, clock tree 0.175 ns and global route 0.25 ns pessimistic). It was meant as the release run.
+
+It built every stage up to the route ECO, which stopped in the detailed route of its second repair round:
+
+::
+
+    ECO result stage=before corner=slow mode=func setup_wns=-0.002 setup_tns=-0.002 hold_wns=0.454 slew=145 ...
+    ECO: legalization with 72 cells free and 54538 locked moved 60 cells
+    ECO: wires of 176 changed nets removed
+    ECO result stage=round2 corner=slow mode=func setup_wns=-0.076 setup_tns=-0.211 hold_wns=0.473 slew=7 ...
+    ECO: legalization with 9 cells free and 54604 locked moved 6 cells
+    ECO: wires of 27 changed nets removed
+    ECO: wires of 137 nets with pins across router regions removed
+    ECO: detailed route of 255 nets without wires
+    [ERROR DRT-1231] Pin u_timing/g_entry\[6\].cost\[10\]$_DFF_PN0_/RESET_B does not have access point
+
+No final database, sign-off or release run came of it, so release 1.1 is not made.
+
+2 What it showed
+================
+
+Stage figures, from the flow's metrics and the hooks' reports:
+
+=================== ============== =====================================================================
+Stage               Setup WNS, ns  Note
+=================== ============== =====================================================================
+Placement           +0.071         release 1.0's +0.271 ns less the 0.2 ns of local skew, as the flow
+                                   before detailed placement is release 1.0's
+Clock tree          -0.022         as release 1.0
+Global route        -0.092         as run grt4e-rebuild: 487 hop receivers swapped, 1,503 diodes
+Route ECO, before   -0.002         func at ss, as grt4e-rebuild (145 slew pins)
+=================== ============== =====================================================================
+
+- Legalization with locked neighbours held in both rounds: no DPL-0033 and no fallback to every cell. The first
+  round moved 60 cells with 72 free, against 65 with the fallback in grt4e-rebuild; the tie padding in the
+  detailed route stage kept its diodes clear of the conb_1 cells.
+- With the diodes placed differently, the ECO's first round ended lower than in grt4e-rebuild (setup -0.076 ns
+  at the round 2 extraction against -0.031 ns), and the second round's detailed route stopped on an unchanged
+  flop's reset pin. Which cell took that pin's access points was not read: the session that stopped wrote no
+  database.
+
+3 Run route4b: a change tried on route4's database
+==================================================
+
+Commit 172c45b removed, after each legalization, the wires of every net of the cells beside a legalized cell
+(its box widened by a row above and below and 5 um each side), on the reading that a new or resized cell had
+taken the access points of a neighbour's pin. ``make signoff`` in route4's clone and build folder, with only the
+ECO stage built again, gave:
+
+::
+
+    ECO: legalization with 72 cells free and 54538 locked moved 60 cells
+    ECO: wires of 176 changed nets removed
+    ECO: wires of 1264 nets beside 72 legalized cells removed
+    ECO: wires of 153 nets with pins across router regions removed
+    ECO: detailed route of 1658 nets without wires
+    [ERROR DRT-1231] Pin u_timing/g_entry\[6\].cost\[10\]$_DFF_PN0_/RESET_B does not have access point
+
+The same pin failed in the first round instead of the second, so the change was taken out again (commit
+ba1887b). The pin is the reset input of an sdfrbp_1 at (1887.38, 1049.92) um, on net19019, a reset buffer's net
+of 36 loads that the first round now unwired as a neighbour net and that route4's second round had changed. No
+router region edge lies within 3 um of the pin, so it is not the region-edge case that the ECO already handles
+(unwire_split_pins). So the pin has no access point whenever its net is routed again in the ECO, although the
+detailed route stage routed it. @DIAG@
+
+4 Open
+======
+
+- The route ECO stops when it routes net19019 again. Its cause is not found; the next step is to read the access
+  points of that flop and its neighbours in the ECO's session, and to give the ECO a way to route again after a
+  DRT-1231, such as detailed routing in a session of its own that can be repeated with the blocking nets
+  unwired.
+- With the ECO stopped, route4 has no sign-off, so the stage margins of section 4.1 of the flow set-up, the
+  antenna census on a final database of this flow, and the figures of release 1.1 are open.

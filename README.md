@@ -16,18 +16,21 @@ from the final GDS.
 
 ## Status
 
-Release 1.0, tag v1.0 on commit 33ed7a4. The block is signed off: `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of 33ed7a4, with an empty build folder and every stage built from the committed files, gave SIGNOFF
-PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's scan
-shift, four-state, clock report, floorplan, hand-off and RC correlation checks passed on its final database (run
-release1-rebuild, runs/release1_rebuild.rst). `signoff run signoff/vsb_sched.toml --release` on that database gave
-SIGNOFF PASS with the release bars (29 checks passed, the record check's 21 items among them). The lock check, not
-applicable in that clone's folder, passed in a lock-only run on the same commit. The rebuild wrote
-runs/signoff.csv again unchanged, and its final DEF and netlist are byte for byte those of the earlier sign-off of
-record, `make signoff` on commit 53e555b in the build folder of run route3 (runs/route3_full_pass.rst section 6).
-One flow result of the project's own is open: the placement stage margin (below). Every figure in this section
-comes from run release1-rebuild and equals that of run route3-final (runs/runs.csv). Commits after 33ed7a4 change
-only documents, records and scripts that no stage reads.
+Release 1.0, tag v1.0 on commit 33ed7a4, is the signed-off release. `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of 33ed7a4, with an empty build folder and every stage built from the committed files, gave
+SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable), and the
+project's scan shift, four-state, clock report, floorplan, hand-off and RC correlation checks passed on its final
+database (run release1-rebuild, runs/release1_rebuild.rst). `signoff run signoff/vsb_sched.toml --release` on
+that database gave SIGNOFF PASS with the release bars (29 checks passed, the record check's 21 items among
+them). The table below gives that release's figures, all from run release1-rebuild.
+
+Release 1.1 is not made. Its flow is on main: the tree's local skew in the placement figure, buf_6 receivers at
+the end of long hops in the global route stage, the tie padding in the detailed route stage, new stage margins
+and the ECO's count of moved cells. Its run from a clean checkout (route4, commit e1dca4e) met every stage
+figure as predicted but stopped in the route ECO's second repair round on a pin without access point
+(DRT-1231), so it has no sign-off (runs/route4_release11.rst). A change of the ECO tried on route4's build (run
+route4b) stopped on the same pin one round earlier and was taken out again. A release run of main from a clean checkout is still to be made. No figure of the HEAD flow is
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,29 +54,36 @@ Closed: setup, hold, slew, capacitance, antennas, clock tree insertion, skew and
 adopted and held on the next routed block; the loop cluster at its planned density (run pl4); the incremental
 route ECO stage, on by default; the hand-off views (`make handoff`) with their checks; the stage-margin check;
 the integration notes (doc/integration.rst) and the flow notes for the next block (doc/flow.rst), with the figures
-of this run; the rebuild of every stage from a clean checkout of the release commit, which gave the same block
-(run release1-rebuild).
+of release 1.0; the rebuild of every stage from a clean checkout of the release commit, which gave the same block
+(run release1-rebuild). Since release 1.0, on main: the placement offset traced path by path
+(scripts/stage_paths.py, runs/pl5_placement_skew.rst); the tree's local skew in the placement figure, after two
+runs that put it into placement's optimization were judged at placement and dropped (pl5a, pl5b); the stage
+margins set again on one basis (doc/flow.rst, section 4.1); buf_6 receivers at long hop ends in the global route
+stage; and the cause of the ECO's fallback legalization, diodes of the detailed route beside a tie cell, fixed in
+the route stage, after which route4's ECO legalized with locked neighbours in both of its rounds.
 
-Open, in signoff/pending: the placement stage margin. On the final database placement reads 0.246 ns optimistic
-of sign-off against a margin of 0.200 ns (0.258 ns before the ECO). The margin was fixed before the run from the
-loop budget's local skew, and the estimate with ideal clocks leaves out the built tree's 0.573 ns of skew. It is
-not reset on the run that it missed; doc/flow.rst, section 4.4, says how a next block sets it.
+Open: release 1.1. Its run from a clean checkout (route4) stopped in the route ECO on DRT-1231 and has no
+sign-off; the change tried for it (run route4b) did not cure the stop, and its cause is not
+found. The placement stage margin has therefore not
+been shown on a signed-off run of the current flow; it stands in signoff/pending with release 1.0's figure.
 
 Known weaknesses, listed rather than fixed:
 
-- 2,582 antenna diodes on 547 nets, 10 nets with 28 to 63 each (scripts/antenna_nets.tcl on the final database),
-  nearly all on single-load hops of 200 to 600 um from a large repair buffer into a small gate or an SRAM input.
-  The ECO split the five nets that missed slew or capacitance. At global route on route3's tree, a buf_6 at the
-  end of 487 long hops cut the diodes by 36% with setup unchanged, a 500 um bound on repair's wire length by 8%,
-  and a higher met1 adjustment added diodes (runs grt4a to grt4e, runs/grt4_antenna_diodes.rst). Routed with the
-  swap (run grt4e-full), the block kept 1,652 diodes with setup +0.013 ns and passed slack, electrical, clocks and
-  antenna, the rest of sign-off not run; the release flow does not have the swap (doc/flow.rst, section 6).
+- Release 1.0's final database carries 2,582 antenna diodes on 547 nets, nearly all on single-load hops of 200 to
+  600 um from a large repair buffer into a small gate or an SRAM input (runs/grt4_antenna_diodes.rst). The flow
+  on main swaps the small buffers at the end of such hops for buf_6, which left 1,503 diodes at global route on
+  release 1.0's tree against 2,339, and 1,652 on the final database of run grt4e-rebuild, 687 of them on nets into
+  SRAM inputs that the swap does not reach; buffers beside the SRAM inputs were not run. Route4
+  had the swap at global route (1,503 diodes); no final database of the current flow exists.
 - The SRAMs have a typical view only, so every SRAM path, the SRAM clock arrivals, power and IR drop are
   estimates, with the macros' delays derated by 10% each way.
 - Setup holds by 0.025 ns, at the clock gate enables of pool slot 1 (its ten worst endpoints), with the ECO's
   setup margin of 0.12 ns; the ECO's extraction has matched sign-off's
   setup WNS on every run read.
-- The ECO's legalization with locked neighbours failed at a tie cell's padding and legalized every cell.
+- The route ECO's detailed route stopped on route4 on a pin without access point (DRT-1231), the reset pin of
+  u_timing/g_entry[6].cost[10], whenever its net was routed again; the detailed route stage had routed it. The
+  stop is not recovered inside the stage, since a failed detailed route cannot be run again in the same
+  session (runs/route4_release11.rst).
 - The sign-off command's rtl check is not a full proof: 16 of 13,593 compare points rest on 20,000 random cycles,
   it compares with scan_en and test_mode at 0, and scan_out is left out, as its notes say.
 
@@ -109,7 +119,8 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `ODB=... SPEF=... OUT=... openroad -exit scripts/worst_paths.tcl`, then `scripts/path_stages.py` | the worst setup paths stage by stage against the loop budget |
 | `ODB=... SPEF=... openroad -exit scripts/enable_paths.tcl` | each pool slot's clock gate copies, their span and the worst setup slack at their enables |
 | `ODB=... OUT=... openroad -exit scripts/antenna_nets.tcl` | antenna diodes by net, with each net's loads, length and driver |
-| `scripts/grt_max_wire_length.tcl`, `scripts/grt_hop_receivers.tcl` | experiment hooks for the flow's global route (runs grt4b, grt4d, grt4e); not part of the flow |
+| `python3 scripts/stage_paths.py --place 3_place.odb --final DB [--spef SPEF]` | placement's and sign-off's worst setup endpoints, each offset split into data path, skew and setup terms, with the cells added or resized after placement |
+| `scripts/grt_max_wire_length.tcl`, `scripts/grt_hop_receivers.tcl` | experiment hooks of runs grt4b, grt4d and grt4e; the hop swap is now in the flow as flow/hooks/grt_hop_receivers.tcl |
 | `openroad -python -exit scripts/cluster_density.py DB` | density of the loop cluster and spread of the pool slots |
 | `openroad -python -exit scripts/layout_picture.py DB PNG` | the layout picture |
 
