@@ -388,6 +388,21 @@ proc legalize {masters} {
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [$inst getLocation]
     }
+    # A free cell legalized against an unchanged neighbour can take the
+    # access points of the neighbour's pins, which the detailed route then
+    # misses once that neighbour's net is routed again (DRT-1231 in run
+    # route4): the free cells keep a site clear on each side.
+    set padded {}
+    foreach inst $free {
+        set cell [sta::find_instance [$inst getName]]
+        if {$cell eq "NULL"} {
+            error "ECO: no timing instance for [$inst getName]"
+        }
+        lappend padded $cell
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
     set failed [catch {detailed_placement; check_placement -verbose} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -403,6 +418,9 @@ proc legalize {masters} {
         if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
             incr moved
         }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
     }
     set ::eco_moved_cells [expr {$::eco_moved_cells + $moved}]
     puts "ECO: legalization with [llength $free] cells free and [llength $locked] locked moved $moved cells"
