@@ -108,7 +108,7 @@ pl5b 0.75 ns away). Neither is the release run.
 
 The flow therefore adds the skew to the placement figure only: flow/hooks/detail_place_pre.tcl sets the
 uncertainty to 0.375 + PLACE_LOCAL_SKEW ns before detailed placement, which reads no timing, so global placement,
-its repair and detailed placement are those of release 1.0, and the stage's figure and 3_place.sdc carry the
+its repair and detailed placement are those of release 1.0, and the stage's figure carries the
 skew. PLACE_LOCAL_SKEW is the loop-stage budget's 0.2 ns (vsb_sched specification, section 6.1), which lies
 between the median (0.152 ns) and the 90th percentile (0.255 ns) that the built tree gives placement's 100 worst
 endpoints at sign-off. The placement's repair does not work against the skew: runs pl5a and pl5b are the

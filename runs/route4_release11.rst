@@ -71,15 +71,44 @@ The same pin failed in the first round instead of the second, so the change was 
 ba1887b). The pin is the reset input of an sdfrbp_1 at (1887.38, 1049.92) um, on net19019, a reset buffer's net
 of 36 loads that the first round now unwired as a neighbour net and that route4's second round had changed. No
 router region edge lies within 3 um of the pin, so it is not the region-edge case that the ECO already handles
-(unwire_split_pins). So the pin has no access point whenever its net is routed again in the ECO, although the
-detailed route stage routed it. @DIAG@
+(unwire_split_pins). A scratch session on route4's routed database, with fillers removed, unwired net19019 alone and routed it
+again without error (global route incremental, then detailed_route). So the stop needs both the first round's
+cell changes and the net routed again: in route4's first round net19019 kept its wire and the pin its via, and
+the stop came when the second round, or route4b's first, routed the net again. The reading is that a cell
+legalized beside the flop in the first round took the pin's access points; which cell was not read, since the
+stopped sessions wrote no database.
 
-4 Open
-======
+4 Run route4c: free cells padded
+================================
 
-- The route ECO stops when it routes net19019 again. Its cause is not found; the next step is to read the access
-  points of that flop and its neighbours in the ECO's session, and to give the ECO a way to route again after a
-  DRT-1231, such as detailed routing in a session of its own that can be repeated with the blocking nets
-  unwired.
-- With the ECO stopped, route4 has no sign-off, so the stage margins of section 4.1 of the flow set-up, the
-  antenna census on a final database of this flow, and the figures of release 1.1 are open.
+Commit bc01929 gives the cells that the ECO legalizes with locked neighbours a site of padding on each side for
+that legalization, so that they do not abut unchanged cells and leave their pins' access points free.
+``make signoff`` in route4's clone and build folder, with the ECO stage and those after it built again, gave:
+
+::
+
+    ECO result stage=before corner=slow mode=func setup_wns=-0.002 setup_tns=-0.002 hold_wns=0.454 slew=145 ...
+    ECO: legalization with 72 cells free and 54538 locked moved 67 cells
+    ECO result stage=round2 corner=slow mode=func setup_wns=-0.080 setup_tns=-0.229 hold_wns=0.473 slew=9 ...
+    ECO: legalization with 15 cells free and 54600 locked moved 14 cells
+    ECO result stage=round3 corner=slow mode=func setup_wns=0.034 setup_tns=0.000 hold_wns=0.474 slew=4 ...
+    ECO: legalization with 4 cells free and 54613 locked moved 4 cells
+    ECO: legalization with 28 cells free and 54613 locked moved 27 cells
+    ECO result stage=after corner=slow mode=func setup_wns=0.039 setup_tns=0.000 hold_wns=0.474 slew=0 capacitance=0 fanout=0
+    ECO result stage=after corner=fast mode=func setup_wns=4.759 setup_tns=0.000 hold_wns=0.095 slew=0 capacitance=0 fanout=0
+    ECO result stage=after antenna_nets=0 antenna_rounds=1 repair_rounds=3 drc=0 rerouted_nets=606
+          rerouted_clock_nets=50 moved_cells=112 runtime_min=36
+
+The second round's detailed route, which stopped in route4, and the third round's ran through, and every
+legalization held with locked neighbours. scripts/antenna_nets.tcl on the final database:
+
+::
+
+    antenna_nets: 1663 diodes on 407 nets, 1471 on single-load nets, 1443 on nets driven by a buf cell,
+    687 on nets into an SRAM, at most 54 on one net
+
+@SIGNOFF4C@
+
+Route4c is not the release run: its stages up to detailed routing were built by route4 from commit e1dca4e,
+whose input hashes for those stages equal bc01929's, and only the ECO and the stages after it were built from
+bc01929. Release 1.1 needs a run from a clean checkout of its commit with an empty build folder.

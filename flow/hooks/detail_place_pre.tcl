@@ -11,7 +11,8 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # placement's 100 worst clk_core endpoints got 0.12 ns on average and 0.30 ns
 # at the 90th percentile. PLACE_LOCAL_SKEW is added to the 0.375 ns of
 # clocks_func.sdc here, after global placement and resizing, so that it
-# counts in the stage's figure and in 3_place.sdc. Detailed placement does not
+# counts in the stage's figure; 3_place.sdc is the floorplan's and keeps
+# 0.375 ns. Detailed placement does not
 # read timing. With the skew in the SDC from the floorplan on, timing-driven
 # placement answered erratically: its figure came out 0.16 ns (0.12 ns added)
 # and 0.82 ns (0.2 ns added) beyond the shift itself, while the clock tree

@@ -81,7 +81,8 @@ Known weaknesses, listed rather than fixed:
   setup margin of 0.12 ns; the ECO's extraction has matched sign-off's
   setup WNS on every run read.
 - The route ECO's detailed route stopped on route4 on a pin without access point (DRT-1231), the reset pin of
-  u_timing/g_entry[6].cost[10], whenever its net was routed again; the detailed route stage had routed it. The
+  u_timing/g_entry[6].cost[10], once its net was routed again after the first round's cell changes; routed
+  again alone on the routed database, it routed. The
   stop is not recovered inside the stage, since a failed detailed route cannot be run again in the same
   session (runs/route4_release11.rst).
 - The sign-off command's rtl check is not a full proof: 16 of 13,593 compare points rest on 20,000 random cycles,
