@@ -289,8 +289,11 @@ Global route        -0.092         0.105 / 0.117               0.250      pessim
 =================== ============== =========================== ========== ===========
 
 The placement figure came out as the margin's derivation expects: release 1.0's figure less the 0.2 ns of
-local skew, since the placer and its repair are release 1.0's. Whether the margins hold is open until a run of
-this flow is signed off.
+local skew, since the placer and its repair are release 1.0's. On run route4c, route4's build with the ECO
+built again from commit bc01929, the sign-off command passed with setup +0.039 ns, and stage_margins.py passed:
+placement +0.032 ns (within 0.10 ns either way), clock tree 0.061 ns (within 0.175 ns) and global route 0.131 ns
+(within 0.25 ns). Route4c is not a run from a clean checkout, and its clock skew check failed (section 5), so
+the margins are still to be judged on a release run.
 
 5 Route ECO
 ===========
@@ -336,7 +339,11 @@ legalized, and the log says so.
 The ECO's detailed route can stop on a pin without access point (DRT-1231) on a cell that the ECO did not touch.
 It did so in route4's second round, on a flop's reset pin, and a failed detailed route cannot be run again in the
 same session. Unwiring the nets of the cells beside each legalized cell (run route4b) made the same pin fail one
-round earlier, once its net was among them, and was taken out. The cause is open (runs/route4_release11.rst).
+round earlier, once its net was among them, and was taken out. Since commit bc01929 the cells that a
+legalization frees keep a site of padding on each side for it, so that they do not abut unchanged cells; with
+that the ECO ran through on route4's build (run route4c). Route4c also showed that the antenna round's
+buffer_macro_pins buffers an SRAM clock pin over the antenna ratio, which took that macro's clock arrival to
+3.276 ns and the clk_core skew to 0.726 ns; clock pins must be passed over there (runs/route4_release11.rst).
 
 6 Set-up for the next block
 ===========================

@@ -107,7 +107,66 @@ legalization held with locked neighbours. scripts/antenna_nets.tcl on the final 
     antenna_nets: 1663 diodes on 407 nets, 1471 on single-load nets, 1443 on nets driven by a buf cell,
     687 on nets into an SRAM, at most 54 on one net
 
-@SIGNOFF4C@
+The sign-off command on route4c's final database gave:
+
+::
+
+    PASS  slack        45 of 45 items passed
+    PASS  record       21 of 21 items passed
+    figures: ... cell_area_um2=4.7753e+05 wire_length_um=2.4858e+06 power_mw=91.264 setup_slack_ns=0.039161
+             hold_slack_ns=0.095421 ...
+    SIGNOFF PASS vsb_sched: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's own checks in the same make signoff: scan shift PASS (eight chains, 64 bits each), four-state
+PASS, floorplan all targets met, check_abstract passed, and stage_margins.py PASS:
+
+::
+
+    placement         0.071      0.032      0.100  either       within
+    clock tree       -0.022      0.061      0.175  pessimistic  within
+    global route     -0.092      0.131      0.250  pessimistic  within
+    stage_margins: PASS, every stage within its margin of sign-off
+
+clock_report.py FAILED:
+
+::
+
+    clk_core  all         4239    3.276    2.550    2.889    0.726
+    clk_core  register    4223    3.125    2.550    2.889    0.575
+    clk_core  macro         16    3.276    2.683    2.886    0.593
+    3.276  macro     u_window.u_win_a_hi/u_macro/clk0
+    clock_report: FAIL, clk_core skew 0.726 ns above 0.6 ns
+
+The latest sink is an SRAM clock pin. Its net is now u_window.u_win_a_hi/antenna_net22025, driven by
+antenna_buffer22026, a buf_4 that the ECO's antenna round put in front of the macro pin
+(ECO_ANTENNA_BUFFER, buffer_macro_pins in flow/eco/route_eco_steps.tcl): the ECO buffers an SRAM input over the
+antenna ratio, and it does not pass over clock pins. That puts a buffer's delay into one SRAM's clock. It is a
+fault of the ECO, open: clock pins must get diodes or a clock buffer that the tree accounts for. The hand-off
+checks and rc_correlation.py had not ended when this record was written.
+
+Figures against release 1.0 (run release1-rebuild), all from the sign-off command's report and the scripts
+named; route4c is not a release run and fails the clock skew limit, so none of its figures is signed off by
+the project:
+
+=============================== ===================== =====================
+Figure                          release1-rebuild      route4c
+=============================== ===================== =====================
+Setup WNS, func, ss             +0.025 ns, slot 1     +0.039 ns, slot 1
+                                enables               enable (copy 18)
+Hold WNS (ff)                   0.096 ns              0.095 ns
+Shift setup, ss                 +6.950 ns             +8.446 ns
+Clock-pin slew, tt              143.7 ps              138.2 ps
+Port skew, clk_core / clk_reg   0.262 / 0.046 ns      0.254 / 0.043 ns
+Insertion, skew (clock_report)  3.136 / 0.573 ns      3.276 / 0.726 ns
+Power at tt, workload           91.21 mW              91.26 mW
+IR drop VDD / VSS               0.120% / 0.102%       0.1195% / 0.1015%
+Cell area                       477,074 um2           477,530 um2
+Wire length                     2.4901e+06 um         2.4858e+06 um
+Diodes, final database          2,582 on 547 nets     1,663 on 407 nets
+Stage offsets                   0.246 / 0.047 /       0.032 / 0.061 /
+(placement / tree / GRT)        0.117 ns              0.131 ns
+ECO cells moved, nets rerouted  fallback, 463 nets    112 cells, 606 nets
+=============================== ===================== =====================
 
 Route4c is not the release run: its stages up to detailed routing were built by route4 from commit e1dca4e,
 whose input hashes for those stages equal bc01929's, and only the ECO and the stages after it were built from

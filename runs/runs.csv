@@ -32,3 +32,4 @@ pl5a,2f1a48f,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.12 ns of loca
 pl5b,4424de8,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.2 ns of local skew in the SDC until the tree; placement -0.749; clock tree -0.010; 1551 diodes),-0.115,-0.311,0.103,0,,,,pl5_placement_skew.rst
 route4,e1dca4e,8,"ABC_AREA 1, -noabc, kit adder map",route ECO (clean checkout; placement +0.071 with 0.2 ns local skew in the figure; clock tree -0.022; global route -0.092 with 1503 diodes; ECO stopped in round 2 on DRT-1231),-0.076,-0.211,0.473,0,,,,route4_release11.rst
 route4b,172c45b,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (nets beside legalized cells unwired; stopped in round 1 on DRT-1231 at the same pin),,,,,,,,route4_release11.rst
+route4c,bc01929,8,"ABC_AREA 1, -noabc, kit adder map",sign-off on route4's build with the ECO built again (SIGNOFF PASS 29; clock_report FAIL skew 0.726 ns at an SRAM clock pin behind an ECO antenna buffer; stage margins within; 1663 diodes),0.039,0,0.095,0,0,,477530,route4_release11.rst

@@ -29,8 +29,13 @@ the end of long hops in the global route stage, the tie padding in the detailed 
 and the ECO's count of moved cells. Its run from a clean checkout (route4, commit e1dca4e) met every stage
 figure as predicted but stopped in the route ECO's second repair round on a pin without access point
 (DRT-1231), so it has no sign-off (runs/route4_release11.rst). A change of the ECO tried on route4's build (run
-route4b) stopped on the same pin one round earlier and was taken out again. A release run of main from a clean checkout is still to be made. No figure of the HEAD flow is
-signed off.
+route4b) stopped on the same pin one round earlier and was taken out again. With the ECO's legalized cells
+padded by a site on each side (commit bc01929), the ECO ran through on route4's build (run route4c, ECO and
+later stages built again): the sign-off command gave SIGNOFF PASS (29 checks, setup +0.039 ns, hold 0.095 ns,
+1,663 diodes), and stage_margins.py passed (placement 0.032 ns either way within 0.10 ns, clock tree 0.061 ns
+within 0.175 ns, global route 0.131 ns within 0.25 ns). But clock_report.py failed: clk_core skew 0.726 ns
+against 0.6 ns, at an SRAM clock pin behind a buf_4 that the ECO's antenna round put on it. So no figure of
+the HEAD flow is signed off, and a release run of main from a clean checkout is still to be made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,10 +67,11 @@ margins set again on one basis (doc/flow.rst, section 4.1); buf_6 receivers at l
 stage; and the cause of the ECO's fallback legalization, diodes of the detailed route beside a tie cell, fixed in
 the route stage, after which route4's ECO legalized with locked neighbours in both of its rounds.
 
-Open: release 1.1. Its run from a clean checkout (route4) stopped in the route ECO on DRT-1231 and has no
-sign-off; the change tried for it (run route4b) did not cure the stop, and its cause is not
-found. The placement stage margin has therefore not
-been shown on a signed-off run of the current flow; it stands in signoff/pending with release 1.0's figure.
+Open: release 1.1. Its run from a clean checkout (route4) stopped in the route ECO on DRT-1231; padding the
+ECO's legalized cells cured that on route4's build (route4c), whose remaining fault is the ECO's antenna buffer
+on an SRAM clock pin (clock skew 0.726 ns against 0.6 ns). The ECO must pass over clock pins in its antenna
+buffering, and then a run from a clean checkout must be made. The stage margins held on route4c but not on a
+release run; they and the clock skew stand in signoff/pending.
 
 Known weaknesses, listed rather than fixed:
 
@@ -82,9 +88,9 @@ Known weaknesses, listed rather than fixed:
   setup WNS on every run read.
 - The route ECO's detailed route stopped on route4 on a pin without access point (DRT-1231), the reset pin of
   u_timing/g_entry[6].cost[10], once its net was routed again after the first round's cell changes; routed
-  again alone on the routed database, it routed. The
-  stop is not recovered inside the stage, since a failed detailed route cannot be run again in the same
-  session (runs/route4_release11.rst).
+  again alone on the routed database, it routed. Padding the ECO's legalized cells cured it on route4c, one
+  run; a failed detailed route still cannot be run again inside the stage (runs/route4_release11.rst).
+- The ECO's antenna round buffers SRAM input pins over the antenna ratio, clock pins among them (route4c).
 - The sign-off command's rtl check is not a full proof: 16 of 13,593 compare points rest on 20,000 random cycles,
   it compares with scan_en and test_mode at 0, and scan_out is left out, as its notes say.
 
