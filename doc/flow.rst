@@ -312,10 +312,10 @@ that it changes. Its settings are in the ECO section of flow/config.mk, and its 
    slew or capacitance limit split by an ECO_WIRE_BUFFER (flow/eco/wire_split.tcl); setup repair in func mode
    with ECO_SETUP_MARGIN; drivers sized up again where setup repair put a pin over its slew limit; hold repair
    with the test controls free and ECO_HOLD_MARGIN; SRAM inputs and gates over the antenna ratio buffered or
-   sized. Unchanged cells are locked through legalization, the wires of every net whose pins changed or moved,
-   and of every net of the cells beside a legalized cell, are removed, and the global and detailed routers
-   route those nets only. A round after the first starts from a
-   new extraction and is skipped when that shows nothing to repair.
+   sized, except on clock nets, which are left to diodes. Unchanged cells are locked through legalization, the
+   wires of every net whose pins changed or moved are removed, and the global and detailed routers route those
+   nets only. A round after the first starts from a new extraction and is skipped when that shows nothing to
+   repair.
 4. Antenna rounds, up to ECO_ANTENNA_ROUNDS: diodes, buffers and sizing, each followed by a detailed route.
 5. Filler cells, supply pins, and a last extraction whose figures the log gives as "ECO result stage=after".
 
@@ -341,9 +341,12 @@ It did so in route4's second round, on a flop's reset pin, and a failed detailed
 same session. Unwiring the nets of the cells beside each legalized cell (run route4b) made the same pin fail one
 round earlier, once its net was among them, and was taken out. Since commit bc01929 the cells that a
 legalization frees keep a site of padding on each side for it, so that they do not abut unchanged cells; with
-that the ECO ran through on route4's build (run route4c). Route4c also showed that the antenna round's
-buffer_macro_pins buffers an SRAM clock pin over the antenna ratio, which took that macro's clock arrival to
-3.276 ns and the clk_core skew to 0.726 ns; clock pins must be passed over there (runs/route4_release11.rst).
+that the ECO ran through on route4's build (run route4c). Route4c also showed that buffer_macro_pins, in the
+first repair round, buffered an SRAM clock pin that the detailed route had left at 1.02 times the antenna ratio,
+which took that macro's clock arrival to 3.276 ns and the clk_core skew to 0.726 ns
+(runs/route4_release11.rst). The ECO now passes over clock nets and clock pins when it buffers or sizes for
+antennas, since either would move the tree's arrivals after it was balanced; they are left to the diodes of
+the antenna rounds.
 
 6 Set-up for the next block
 ===========================

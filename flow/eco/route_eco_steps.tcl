@@ -155,6 +155,15 @@ proc antenna_gates {violations on_macro} {
             puts "ECO: antenna on $pin_name left to diodes, the cell or net is dont_touch"
             continue
         }
+        # A buffer or a larger cell on a clock net would move the tree's
+        # arrivals after the tree was balanced: in run route4c a buf_4 before
+        # an SRAM's clock pin made that pin 3.276 ns late and the skew
+        # 0.726 ns. Clock nets are left to the diodes of repair_antennas.
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {[$net getSigType] eq "CLOCK" || ($iterm ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+            puts "ECO: antenna on $pin_name left to diodes, a clock net"
+            continue
+        }
         lappend gates [list $inst [string range $pin_name [expr {$split + 1}] end] $pin_name $factor]
     }
     return $gates
