@@ -34,8 +34,10 @@ padded by a site on each side (commit bc01929), the ECO ran through on route4's 
 later stages built again): the sign-off command gave SIGNOFF PASS (29 checks, setup +0.039 ns, hold 0.095 ns,
 1,663 diodes), and stage_margins.py passed (placement 0.032 ns either way within 0.10 ns, clock tree 0.061 ns
 within 0.175 ns, global route 0.131 ns within 0.25 ns). But clock_report.py failed: clk_core skew 0.726 ns
-against 0.6 ns, at an SRAM clock pin behind a buf_4 that the ECO's antenna round put on it. So no figure of
-the HEAD flow is signed off, and a release run of main from a clean checkout is still to be made.
+against 0.6 ns, at an SRAM clock pin behind a buf_4 that the ECO's first repair round put on it for an antenna
+at 1.02 times the ratio. The ECO now passes over clock nets and pins in its antenna buffering and sizing and
+leaves them to diodes. signoff/pending is emptied for the release run of this flow from a clean checkout; until
+its record lands, no figure of the HEAD flow is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,10 +70,10 @@ stage; and the cause of the ECO's fallback legalization, diodes of the detailed 
 the route stage, after which route4's ECO legalized with locked neighbours in both of its rounds.
 
 Open: release 1.1. Its run from a clean checkout (route4) stopped in the route ECO on DRT-1231; padding the
-ECO's legalized cells cured that on route4's build (route4c), whose remaining fault is the ECO's antenna buffer
-on an SRAM clock pin (clock skew 0.726 ns against 0.6 ns). The ECO must pass over clock pins in its antenna
-buffering, and then a run from a clean checkout must be made. The stage margins held on route4c but not on a
-release run; they and the clock skew stand in signoff/pending.
+ECO's legalized cells cured that on route4's build (route4c), whose remaining fault was the ECO's antenna buffer
+on an SRAM clock pin (clock skew 0.726 ns against 0.6 ns), now passed over. The release run from a clean
+checkout, with the stage margins and the clock skew judged on it, is still to be made; signoff/pending is empty
+for it, and its rows come back with their figures should it miss.
 
 Known weaknesses, listed rather than fixed:
 
