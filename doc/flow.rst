@@ -317,6 +317,10 @@ that it changes. Its settings are in the ECO section of flow/config.mk, and its 
    nets only. A round after the first starts from a new extraction and is skipped when that shows nothing to
    repair.
 4. Antenna rounds, up to ECO_ANTENNA_ROUNDS: diodes, buffers and sizing, each followed by a detailed route.
+   After antenna rounds, a new extraction ("ECO result stage=closing"); where a pin is over its slew limit, the
+   slew repair of a repair round on those nets, a detailed route and the antenna rounds again. Run route4e
+   showed the need: its second antenna round left one net at 0.524 ns at ss against 0.5 ns, and sign-off's
+   electrical check failed on its three pins.
 5. Filler cells, supply pins, and a last extraction whose figures the log gives as "ECO result stage=after".
 
 Each step logs its changes, and each "ECO result" line gives setup and hold WNS, slew, capacitance and fanout
@@ -347,6 +351,16 @@ which took that macro's clock arrival to 3.276 ns and the clk_core skew to 0.726
 (runs/route4_release11.rst). The ECO now passes over clock nets and clock pins when it buffers or sizes for
 antennas, since either would move the tree's arrivals after it was balanced; they are left to the diodes of
 the antenna rounds.
+
+With the clock pin passed over (run route4d, route4's build), the second round stopped again on the same reset
+pin. The cause was read in the router's pass schedule, not in the cells around the flop: no cell that the round
+freed lay within 90 um of it, and a separate pin access run on the round's placement gave that pin three
+preferred access points. The router's regions are squares of seven gcells, and its first three passes shift
+them by 0, 2 and 5 gcells, its later ones by 0 to 6. The pin reaches 55 nm across the gcell line at
+x = 1897.5 um, index 275, a region edge in the third pass only (shift 5), while unwire_split_pins had checked
+only the edges of the first pass. A region then takes in the pin through a wire point on its side and finds
+none of its access points there. unwire_split_pins now checks every gcell line, which on route4's routed
+database selects 1,465 nets against 161 (net19019, the reset pin's, among them).
 
 6 Set-up for the next block
 ===========================

@@ -18,7 +18,7 @@ USAGE = """stage_paths.py --place ODB --final ODB --spef SPEF [--paths N] [--out
 
 Times the placed database as the flow's placement does (its own SDC, ideal
 clocks, the layer RC table, ss) and the final database as sign-off's func
-mode does (sign-off SPEF at ss, propagated clocks, 5% OCV, 10% on the SRAMs),
+mode does (sign-off SPEF at ss, propagated clocks, 5%% OCV, 10%% on the SRAMs),
 and gives for the N worst setup endpoints of each: the slack at placement and
 at sign-off, the launch and capture clock arrivals at sign-off, and the terms
 of the offset between the two (data path, clock skew, CRPR, uncertainty and

@@ -145,27 +145,64 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
 # undersized gates as above. Diodes go in while every net has wires, because
 # repair_antennas gives each net without them wires made from its global
 # route, and leaves them there for the detailed router. Each round costs a
-# detailed route.
-set rounds 0
-set violations [antenna_violations $::env(REPORTS_DIR)/5_4_route_eco_antennas.rpt]
-while {[llength $violations] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr rounds
-    puts "ECO: antenna round $rounds"
-    set masters [instance_masters]
-    set pins_before [net_pins]
-    repair_antennas -iterations 1
+# detailed route. Up to ECO_ANTENNA_ROUNDS rounds a call; the violations
+# that remain are returned.
+set ::eco_antenna_rounds 0
+proc antenna_rounds {violations} {
+    set rounds 0
+    while {[llength $violations] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+        incr rounds
+        incr ::eco_antenna_rounds
+        puts "ECO: antenna round $::eco_antenna_rounds"
+        set masters [instance_masters]
+        set pins_before [net_pins]
+        repair_antennas -iterations 1
 
-    # The diodes leave the resizer's parasitics stale, and insert_buffer
-    # would stop on them (EST-0104).
-    estimate_parasitics -placement
-    global_route -start_incremental
-    buffer_macro_pins $violations
-    upsize_antenna_gates $violations
-    legalize $masters
-    unwire_changed_nets $pins_before
-    global_route -end_incremental
-    route_detailed
-    set violations [antenna_violations $::env(REPORTS_DIR)/5_4_route_eco_antennas.rpt]
+        # The diodes leave the resizer's parasitics stale, and insert_buffer
+        # would stop on them (EST-0104).
+        estimate_parasitics -placement
+        global_route -start_incremental
+        buffer_macro_pins $violations
+        upsize_antenna_gates $violations
+        legalize $masters
+        unwire_changed_nets $pins_before
+        global_route -end_incremental
+        route_detailed
+        set violations [antenna_violations $::env(REPORTS_DIR)/5_4_route_eco_antennas.rpt]
+    }
+    return $violations
+}
+set violations [antenna_rounds [antenna_violations $::env(REPORTS_DIR)/5_4_route_eco_antennas.rpt]]
+
+# ----------------------------------------------------------------------------
+# Slew after the antenna rounds
+# ----------------------------------------------------------------------------
+
+# The antenna rounds come after the last repair round, and their diodes and
+# larger gates load nets that repair left within its margin: in run route4e
+# one net reached 0.524 ns at ss against the 0.5 ns limit. After antenna
+# rounds the design is extracted again, and where a pin is over its slew
+# limit, the nets are repaired and their drivers sized up as in a repair
+# round, the changed cells are routed, and the antenna rounds follow again.
+set slew_passes 0
+if {$::eco_antenna_rounds > 0} {
+    set spef_stem 5_4_route_eco_closing
+    extract_corners $spef_stem
+    set slew_pins [llength [slew_violator_pins]]
+    puts "ECO result stage=closing slew_pins=$slew_pins"
+    if {$slew_pins > 0} {
+        incr slew_passes
+        set masters [instance_masters]
+        set pins_before [net_pins]
+        global_route -start_incremental
+        repair_slew_nets
+        size_for_slew 2 sta::delays_invalid
+        legalize $masters
+        unwire_changed_nets $pins_before
+        global_route -end_incremental
+        route_detailed
+        set violations [antenna_rounds [antenna_violations $::env(REPORTS_DIR)/5_4_route_eco_antennas.rpt]]
+    }
 }
 set antenna_nets [llength [lsort -unique [lmap violation $violations {lindex $violation 0}]]]
 if {![design_is_routed]} {
@@ -196,6 +233,6 @@ foreach name [dict keys $::eco_rerouted] {
         incr clock_nets
     }
 }
-puts "ECO result stage=after antenna_nets=$antenna_nets antenna_rounds=$rounds repair_rounds=[expr {$repair_round - 1}]\
+puts "ECO result stage=after antenna_nets=$antenna_nets antenna_rounds=$::eco_antenna_rounds slew_passes=$slew_passes repair_rounds=[expr {$repair_round - 1}]\
       drc=$::eco_drc rerouted_nets=[dict size $::eco_rerouted] rerouted_clock_nets=$clock_nets moved_cells=$::eco_moved_cells\
       runtime_min=[expr {([clock seconds] - $start_time) / 60}]"

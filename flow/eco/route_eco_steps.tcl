@@ -474,16 +474,20 @@ proc unwire_changed_nets {pins_before} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router's first pass on a routed design takes in every pin that a wire
-# of a routed net ends on inside its region, and stops when none of the pin's
-# access points lies in that region (DRT-1231), on nets that the ECO did not
-# touch. Its regions are squares of seven gcells from the grid's origin. A
-# pin that reaches across a region edge by less than a track pitch of the
-# lowest routing layer, with its access points on the other side and a wire
-# point on this side, is such a case. The wires of its net are removed, so
-# that the net is routed again from its guides. A failed detailed route
-# cannot be run again in the same session: the router keeps the half-routed
-# nets of the failed run.
+# The router's passes on a routed design take in every pin that a wire of a
+# routed net ends on inside a region, and stop when none of the pin's access
+# points lies in that region (DRT-1231), on nets that the ECO did not touch.
+# Its regions are squares of seven gcells, and each pass shifts them by a
+# number of gcells: 0, 2 and 5 in the first three passes, which cover the
+# whole block, and 0 to 6 in the later ones, which work where violations are.
+# So every gcell line is a region edge in some pass. A pin that reaches
+# across such a line by less than a track pitch of the lowest routing layer,
+# with its access points on the other side and a wire point on this side, is
+# such a case. The wires of its net are removed, so that the net is routed
+# again from its guides. A failed detailed route cannot be run again in the
+# same session: the router keeps the half-routed nets of the failed run.
+# Checking only the lines of the first pass's regions (run route4d) left a
+# flop's reset pin on a line of the third pass's, where the router stopped.
 proc unwire_split_pins {} {
     set block [ord::get_db_block]
     set lowest [[ord::get_db_tech] findRoutingLayer 1]
@@ -493,7 +497,7 @@ proc unwire_split_pins {} {
     foreach axis {X Y} {
         set lines [$grid getGrid$axis]
         set axis_edges {}
-        for {set index 0} {$index < [llength $lines]} {incr index 7} {
+        for {set index 0} {$index < [llength $lines]} {incr index} {
             lappend axis_edges [lindex $lines $index]
         }
         lappend edges $axis_edges
