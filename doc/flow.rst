@@ -289,11 +289,11 @@ Global route        -0.092         0.105 / 0.117               0.250      pessim
 =================== ============== =========================== ========== ===========
 
 The placement figure came out as the margin's derivation expects: release 1.0's figure less the 0.2 ns of
-local skew, since the placer and its repair are release 1.0's. On run route4c, route4's build with the ECO
-built again from commit bc01929, the sign-off command passed with setup +0.039 ns, and stage_margins.py passed:
+local skew, since the placer and its repair are release 1.0's. On the release run of release 1.1 (run
+release11, a clean checkout of commit 3664443 with an empty build folder), whose margins were committed before
+it and never set on it, the sign-off command passed with setup +0.039 ns, and stage_margins.py passed:
 placement +0.032 ns (within 0.10 ns either way), clock tree 0.061 ns (within 0.175 ns) and global route 0.131 ns
-(within 0.25 ns). Route4c is not a run from a clean checkout, and its clock skew check failed (section 5), so
-the margins are still to be judged on a release run.
+(within 0.25 ns). Route4c and route4f, route4's build with only the ECO built again, gave the same three figures.
 
 5 Route ECO
 ===========
@@ -422,8 +422,8 @@ Constraints              constraints/                               this block's
 The set-up has run on this block only. setup.py builds the platform copy at every `make platform`, and
 check_platform.py, which is run by hand, passed on the copy of run route2. The kit-rule table went through run
 route2, and the fit was made on its routed database. The adopted table and release 1.0's stage margins went through run
-route3; the margins of section 4.1 went through route4's placement, clock tree and global route stages, but no
-sign-off of that run exists. setup.py with another block's limits file has not been run.
+route3; the margins of section 4.1 and the flow as it stands went through run release11, the release run of
+release 1.1, which held them. setup.py with another block's limits file has not been run.
 
 The weaknesses of this block's flow that the next block inherits are below.
 
@@ -433,12 +433,18 @@ The weaknesses of this block's flow that the next block inherits are below.
   count. The flow now gives the buf_1, buf_2 and buf_4 at the end of such hops of GRT_HOP_LENGTH (200 um) or
   more a GRT_HOP_BUFFER (buf_6) in the global route stage (flow/hooks/grt_hop_receivers.tcl), which took the
   global-route diodes on release 1.0's tree from 2,339 to 1,503 with setup unchanged (runs grt4e and route4), and
-  left 1,652 on the final database of run grt4e-rebuild. What remains sits mainly on nets into SRAM inputs (687
-  diodes there), which the swap does not reach, and on hops into flops; buffers beside those pins were not run.
+  left 1,678 on 414 nets on the final database of run release11. What remains sits mainly on nets into SRAM
+  inputs (725 diodes there), which the swap does not reach, and on hops into flops; buffers beside those pins
+  were not run.
   A maximum wire length of 500 um in repair_design gave 2,159 diodes for 197 buffers, 300 um overflowed global
   routing, and a met1 adjustment of 0.5 raised them to 2,781.
-- The route ECO's detailed route can stop on a pin without access point (section 5), and it did on route4.
-- The flow on main has not been through a full sign-off: its release run (route4) stopped in the ECO.
+- The route ECO's detailed route stopped on a pin without access point (DRT-1231) on route4 and route4d, at a
+  pin that reaches across a router region edge (section 5). The ECO now unwires every net with such a pin at any
+  gcell line before each detailed route, about 1,200 to 1,460 nets a route on this block, which the router routes
+  again from their guides. Another cause of DRT-1231 would still stop the stage, since a failed detailed route
+  cannot be run again in the same session.
+- The antenna rounds and the closing slew pass each cost a detailed route; the ECO took 51 minutes on release11
+  against 36 on route4c.
 
 7 Project checks
 ================

@@ -10,9 +10,9 @@ with the origin at the lower left corner, and its core is 10.58 10.88 2536.90 19
 and clk_reg at 25 MHz, and the block is timed at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV.
 The ports, word formats and protocols are specified in the document vsb_sched interface.
 
-The block is signed off: `make signoff` on commit 53e555b (run route3 with the route ECO) gave SIGNOFF PASS,
-and every measured figure below comes from that run's final database and sign-off reports unless a section names
-another.
+The block is signed off as release 1.1: `make signoff` from a clean checkout of commit 3664443 with an empty
+build folder (run release11) gave SIGNOFF PASS, and every measured figure below comes from that run's final
+database and sign-off reports unless a section names another.
 
 2 Pins and obstruction
 ======================
@@ -22,11 +22,11 @@ another.
 
 Every signal pin is on the die edge, on met2 on the north and south edges and on met3 on the west and east
 edges. met2 pins are 0.14 um wide and 0.48 um deep, met3 pins 0.30 um wide and 0.80 um deep. The pins of each
-group are placed within the region that the floorplan script gives them, and their spans in run route3 are
+group are placed within the region that the floorplan script gives them, and their spans in run release11 are
 listed below (pin centres along the edge).
 
 ====== ====== ========================================= ===================== =====================
-Edge   Layer  Ports                                     Span in route3, um    Region, um
+Edge   Layer  Ports                                     Span in release11, um Region, um
 ====== ====== ========================================= ===================== =====================
 West   met3   shot_valid, shot_ready, shot_data[63:0]   y 1202.58 to 1311.38  y 489.10 to 1466.36
 North  met2   mdc_valid, mdc_ready, mdc_data[47:0]      x 2077.59 to 2122.67  x 2076.90 to 2536.90
@@ -43,7 +43,7 @@ South  met2   clk_core (x 69.23), rst_core_n (x 70.15)  x 69.23 to 70.15      x 
 ---------------
 
 Signals inside the block route on met1 to met4, and the block obstructs those layers over its whole outline. The
-sign-off routing check found no net above met4 (run route3). met5 carries only the supply straps of section 6,
+sign-off routing check found no net above met4 (run release11). met5 carries only the supply straps of section 6,
 which run east to west, so the chip's own routing can cross the block on met5 in the 51.2 um gaps between
 straps, and only east to west. The shorter supply shapes of section 6.1 narrow four of those gaps over part of
 their length.
@@ -56,7 +56,7 @@ met3 and met4 carries it towards the loop cluster, where the tree branches. clk_
 at x = 2160.39 um and clocks the register port front end and scan chain 7 only. The two clocks are asynchronous
 to each other.
 
-The arrivals at the block's sinks are given below for each corner (run route3). They were measured by
+The arrivals at the block's sinks are given below for each corner (run release11). They were measured by
 scripts/clock_report.py on the final database with the sign-off run's SPEF of the same corner, and for tt and ff
 with that corner's cell library. They are late arrivals with the 5% derate, over 4,223 flops and 16 SRAM clock
 pins for clk_core and 83 flops for clk_reg. The mean arrival is the sign-off figure, midway between early and
@@ -66,17 +66,17 @@ register's arrival from that mean.
 ======== ============= ======== ========= ======== ======== ============= =============
 Clock    Corner        Min, ns  Mean, ns  Max, ns  Skew, ns Mean arrival  Port spread
 ======== ============= ======== ========= ======== ======== ============= =============
-clk_core ss_100C_1v60  2.563    2.895     3.136    0.573    2.758 ns      0.262 ns
-clk_core tt_025C_1v80  1.480    1.668     1.808    0.328    1.589 ns      0.133 ns
-clk_core ff_n40C_1v95  0.997    1.119     1.224    0.227    1.065 ns      0.082 ns
-clk_reg  ss_100C_1v60  1.017    1.047     1.095    0.078    0.997 ns      0.046 ns
-clk_reg  tt_025C_1v80  0.547    0.565     0.591    0.045    0.538 ns      0.026 ns
-clk_reg  ff_n40C_1v95  0.364    0.377     0.395    0.031    0.359 ns      0.017 ns
+clk_core ss_100C_1v60  2.550    2.889     3.144    0.594    2.752 ns      0.251 ns
+clk_core tt_025C_1v80  1.472    1.664     1.811    0.339    1.585 ns      0.126 ns
+clk_core ff_n40C_1v95  0.992    1.116     1.223    0.231    1.063 ns      0.080 ns
+clk_reg  ss_100C_1v60  1.010    1.049     1.095    0.085    0.999 ns      0.043 ns
+clk_reg  tt_025C_1v80  0.545    0.565     0.590    0.045    0.538 ns      0.024 ns
+clk_reg  ff_n40C_1v95  0.362    0.377     0.394    0.031    0.359 ns      0.016 ns
 ======== ============= ======== ========= ======== ======== ============= =============
 
 The chip balances the registers that drive or capture each interface to the block's mean arrival at each corner.
-The clk_core insertion delay of 3.136 ns and its skew of 0.573 ns lie within the 3.5 ns and 0.6 ns limits
-(run route3), and the port spreads within the sign-off bound of 0.5 ns for clk_core and 1.2 ns for clk_reg.
+The clk_core insertion delay of 3.144 ns and its skew of 0.594 ns lie within the 3.5 ns and 0.6 ns limits
+(run release11), and the port spreads within the sign-off bound of 0.5 ns for clk_core and 1.2 ns for clk_reg.
 
 4 Port budgets
 ==============
@@ -106,8 +106,8 @@ arrival, and must hold it until that edge (a minimum input delay of 0). At an ou
 within the period less the budget, and the chip has the budget for its wire and its capture register's setup.
 The block's output changes no earlier than the edge at its mean arrival, which is what the chip's hold check at
 that register may count on. Inputs are timed with a sky130_fd_sc_hd__buf_4 driving each pin and outputs with
-a load of 10 fF, so a weaker driver or a larger load at the chip takes from the budget. On run route3 the block's
-side of every output budget held with at least 3.623 ns at ss (blk_data[36]).
+a load of 10 fF, so a weaker driver or a larger load at the chip takes from the budget. On run release11 the block's
+side of every output budget held with at least 3.660 ns at ss (blk_data[11]).
 
 The reset pins are asynchronous. The block bounds the path from each reset pin to its registers at 12.5 ns and
 releases each reset through its own synchronizer, so the chip's release needs no timing to either clock.
@@ -183,7 +183,7 @@ grid must join every strap. The straps end at the core edges, 10.58 um inside th
 6.2 Static IR drop
 ------------------
 
-The drop is counted at the workload's power with every met5 pin shape held at the supply (run route3). The limit
+The drop is counted at the workload's power with every met5 pin shape held at the supply (run release11). The limit
 of 3% per rail is shared between the block and the chip's grid, since their drops add, and what the block leaves
 is given below.
 
@@ -202,18 +202,18 @@ about 9 mV (0.5%) at a strap's middle at 100 mW. That figure is an estimate, not
 ---------
 
 Power at tt_025C_1v80 on the bench's workload run (test=workload, seed 1, func mode, 112.4 us) is given below
-(run route3), grouped by scripts/power_groups.py from the sign-off run's instance table. The clock network is
+(run release11), grouped by scripts/power_groups.py from the sign-off run's instance table. The clock network is
 the clock buffers, inverters and gates; the flops' own clock pins count as sequential. The activity comes from a
 run without cell delays, so glitch power is left out.
 
 ======================== ============
 Group                    Power, mW
 ======================== ============
-Clock network            8.93
+Clock network            8.92
 Sequential               3.86
-Combinational            8.34
+Combinational            8.41
 SRAMs                    70.08
-Total                    91.21
+Total                    91.26
 ======================== ============
 
 The SRAM figure holds the macros' Liberty power on the workload plus 5 mW for each macro, which the
@@ -229,13 +229,13 @@ sky130_sram_1kbyte_1rw1r_32x256_8  4      3.08                     8.08
 Eight macros                              30.08                    70.08
 ================================== ====== ======================== =========================
 
-Without the 5 mW per macro the block draws 51.21 mW at tt on the workload.
+Without the 5 mW per macro the block draws 51.26 mW at tt on the workload.
 
 7 Scan
 ======
 
 Scan is full, in eight chains stitched by location, seven on clk_core and one on clk_reg. The chains of run
-route3 are given below, and the scan shift simulation passed through every one of them on the final database.
+release11 are given below, and the scan shift simulation passed through every one of them on the final database.
 
 ===== ========= ========== =========== ========
 Chain Clock     Input      Output      Flops
@@ -259,7 +259,7 @@ test mode that is signed off.
 ====================
 
 The block carries no metal fill (USE_FILL = 0), only the standard-cell fillers. The stock layer map streams fill
-shapes to the wrong GDS layers, and the sign-off DRC did not check density (run route3). The chip must fill the
+shapes to the wrong GDS layers, and the sign-off DRC did not check density (run release11). The chip must fill the
 block's area and check density there, and the capacitance that its fill adds is not in the block's extraction.
 
 The SRAMs have a typical view only. The figures below rest on it and are estimates.
@@ -278,22 +278,22 @@ without driving cells. It then compares each model with the block's own timing a
 (build/handoff/port_timing.rst). The block's figure is the sign-off timing, with the corner's SPEF, the 5%
 derates and the buf_4 drivers at the inputs; the model's is OpenSTA's reading of the Liberty file, which holds
 neither the derates nor the drivers' edges. scripts/check_timing_model.py accounts for both and fails when what
-remains differs by more than 1 ps for setup and hold or 20 ps for clock to output. On run route3 it passed on
+remains differs by more than 1 ps for setup and hold or 20 ps for clock to output. On run release11 it passed on
 2,286 figures at the three corners.
 
-An excerpt at ss_100C_1v60 from port_timing.rst of run route3 is given below, in ns, the worse of rise and fall.
-The model reads 0.05 to 0.36 ns better than the block, and the derates and edges account for that difference.
+An excerpt at ss_100C_1v60 from port_timing.rst of run release11 is given below, in ns, the worse of rise and fall.
+The model reads 0.07 to 0.36 ns better than the block, and the derates and edges account for that difference.
 
 ============= =============== ====== ====== ========== ======= ======
 Port          Figure          Model  Block  Difference Derates Edges
 ============= =============== ====== ====== ========== ======= ======
-shot_valid    setup           2.212  2.552  -0.339     +0.329  +0.010
-shot_data[0]  hold            1.087  1.355  -0.268     +0.204  +0.064
-mdc_valid     clock to output 5.357  5.714  -0.357     +0.272  +0.084
-blk_credit    setup           -0.610 -0.432 -0.178     +0.187  -0.009
-blk_data[46]  clock to output 4.487  4.801  -0.314     +0.229  +0.084
-reg_req       setup           1.014  1.067  -0.053     +0.084  -0.031
-reg_rdata[0]  clock to output 1.999  2.159  -0.159     +0.103  +0.056
+shot_valid    setup           2.200  2.539  -0.339     +0.329  +0.010
+shot_data[0]  hold            1.088  1.356  -0.268     +0.204  +0.064
+mdc_valid     clock to output 5.346  5.702  -0.356     +0.271  +0.085
+blk_credit    setup           -0.648 -0.477 -0.171     +0.185  -0.014
+blk_data[46]  clock to output 4.508  4.822  -0.314     +0.230  +0.084
+reg_req       setup           1.229  1.296  -0.067     +0.095  -0.028
+reg_rdata[0]  clock to output 1.998  2.154  -0.156     +0.103  +0.053
 ============= =============== ====== ====== ========== ======= ======
 
 The chip should therefore time the block with the model and its own OCV derates, which the model leaves out,

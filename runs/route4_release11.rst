@@ -76,7 +76,8 @@ again without error (global route incremental, then detailed_route). So the stop
 cell changes and the net routed again: in route4's first round net19019 kept its wire and the pin its via, and
 the stop came when the second round, or route4b's first, routed the net again. The reading is that a cell
 legalized beside the flop in the first round took the pin's access points; which cell was not read, since the
-stopped sessions wrote no database.
+stopped sessions wrote no database. That reading was wrong, and so was the statement on region edges, which
+looked only at the edges of the router's first pass: section 6 gives the cause.
 
 4 Run route4c: free cells padded
 ================================
@@ -171,3 +172,109 @@ ECO cells moved, nets rerouted  fallback, 463 nets    112 cells, 606 nets
 Route4c is not the release run: its stages up to detailed routing were built by route4 from commit e1dca4e,
 whose input hashes for those stages equal bc01929's, and only the ECO and the stages after it were built from
 bc01929. Release 1.1 needs a run from a clean checkout of its commit with an empty build folder.
+
+6 Run route4d: clock pins passed over, and the cause of DRT-1231
+================================================================
+
+Commit 9514bb4 makes the ECO pass over clock nets and clock pins when it buffers or sizes for antennas. In
+route4's clone and build folder, with only that change on top of bc01929 (so that no stage before the ECO was
+built again), the ECO ran:
+
+::
+
+    ECO result stage=before antenna_nets=1
+    ECO: antenna on u_window.u_win_a_hi/u_macro/clk0 left to diodes, a clock net
+    ECO: legalization with 71 cells free and 54538 locked moved 66 cells
+    ECO: wires of 175 changed nets removed
+    ECO: wires of 160 nets with pins across router regions removed
+    ECO result stage=round2 corner=slow mode=func setup_wns=-0.084 setup_tns=-0.246 hold_wns=0.473 slew=9 ...
+    ECO: legalization with 15 cells free and 54599 locked moved 14 cells
+    ECO: wires of 42 changed nets removed
+    ECO: wires of 133 nets with pins across router regions removed
+    ECO: detailed route of 255 nets without wires
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_timing/g_entry\[6\].cost\[10\]$_DFF_PN0_/RESET_B does not have access point
+
+So route4c had come through by chance: its buffer on the SRAM clock pin changed the first round, and with it
+which nets the second round's router took up. Route4d was then run again with two diagnostic additions (not
+committed): the free cells of each legalization were listed, and a pin_access run before each detailed route
+listed every signal pin without preferred access points. The second round freed no cell within 90 um of the
+flop, and pin_access gave every signal pin, the flop's reset pin among them, its preferred access points (none
+missing in either round). Pin access runs on route4's routed database and on its filled database gave the
+reset pin three preferred access points as well. The router stopped on the same pin in the same pass.
+
+The cause lies in the router's schedule. Its regions are squares of seven gcells (6.9 um each here), shifted by
+0, 2 and 5 gcells in its first three passes and by 0 to 6 in the later ones. A region takes in each pin that a
+wire of a routed net ends on inside it, and stops with DRT-1231 when none of the pin's access points lies in the
+region. The reset pin's met1 shape runs from x = 1893.825 um to 1897.555 um, 55 nm across the gcell line at
+1897.5 um (index 275, 2 modulo 7), which is a region edge only in the third pass (shift 5), where the stop came.
+unwire_split_pins handles exactly this case, but had checked only the edges of the first pass. Counted on
+route4's filled database, its test selects 161 nets on the first pass's edges, 220 on the second's and 200 on
+the third's, net19019 among the 220, and 1,465 on every gcell line, net19019 among them. Commit 3664443 checks
+every gcell line, since the later passes shift by every amount from 0 to 6.
+
+7 Run route4e: every gcell line
+===============================
+
+With every gcell line checked, on the same build:
+
+::
+
+    ECO: legalization with 71 cells free and 54538 locked moved 66 cells
+    ECO: wires of 175 changed nets removed
+    ECO: wires of 1458 nets with pins across router regions removed
+    ECO: detailed route of 1713 nets without wires
+    ECO result stage=round2 corner=slow mode=func setup_wns=-0.085 setup_tns=-0.251 hold_wns=0.469 slew=10 ...
+    ECO: legalization with 18 cells free and 54596 locked moved 16 cells
+    ECO: wires of 1275 nets with pins across router regions removed
+    ECO: detailed route of 1450 nets without wires
+    ...
+    ECO: antenna round 2
+    ECO result stage=after corner=slow mode=func setup_wns=0.039 setup_tns=0.000 hold_wns=0.436 slew=3 ...
+    ECO result stage=after antenna_nets=0 antenna_rounds=2 repair_rounds=3 drc=0 rerouted_nets=2037
+          rerouted_clock_nets=111 moved_cells=132 runtime_min=40
+
+Every detailed route ran through, and the last left no violation (drc=0). The sign-off command, started on
+the result, failed its electrical check before it was stopped:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 3 pins over; worst u_loop.u_issue/_13560_/A 0.5243 ns (at most 0.5),
+             u_loop.g_lane[3].u_lane/s1_distance_sub[2]$_DFF_P_/SCD 0.5243 ns (at most 0.5)
+
+The ECO's last extraction gave the same three pins (slew=3). They lie on one net that the antenna rounds
+loaded after the last repair round: its diodes and larger gates are not followed by any slew repair. Commit
+3664443 adds a closing pass: after antenna rounds the design is extracted again and, where a pin is over its
+slew limit, those nets get the slew repair of a repair round, a detailed route and the antenna rounds again.
+The sign-off run was stopped because the next run needed the same build folder.
+
+
+8 Run route4f: the closing slew pass
+====================================
+
+The ECO scripts of commit 3664443 (every gcell line and the closing slew pass), on the same build, with the ECO
+and later stages built again:
+
+::
+
+    ECO result stage=round3 corner=slow mode=func setup_wns=0.006 setup_tns=0.000 hold_wns=0.435 slew=4 ...
+    ECO: antenna round 1
+    ECO: legalization with 45 cells free and 54608 locked moved 40 cells
+    ECO: antenna round 2
+    ECO: legalization with 4 cells free and 54651 locked moved 3 cells
+    ECO result stage=closing slew_pins=3
+    ECO: 1 nets over the slew limit repaired one by one
+    ECO: legalization with 1 cells free and 54654 locked moved 1 cells
+    ECO result stage=after corner=slow mode=func setup_wns=0.039 setup_tns=0.000 hold_wns=0.436 slew=0 ...
+    ECO result stage=after corner=fast mode=func setup_wns=4.760 setup_tns=0.000 hold_wns=0.094 slew=0 ...
+    ECO result stage=after antenna_nets=0 antenna_rounds=2 slew_passes=1 repair_rounds=3 drc=0
+          rerouted_nets=2041 rerouted_clock_nets=112 moved_cells=133 runtime_min=51
+
+The closing pass repaired the one net, and the antenna check after its route found nothing. make signoff then
+gave SIGNOFF PASS (29 checks; setup +0.038861 ns, hold 0.094049 ns) and every own check passed: scan shift,
+four-state, clock_report.py (clk_core insertion 3.144 ns, skew 0.594 ns), the floorplan check, the hand-off
+checks (check_abstract.py, and check_timing_model.py on 2,286 figures), rc_correlation.py (2.83% mean, 7.25%
+worst) and stage_margins.py (0.032, 0.061 and 0.131 ns, each within its margin). Route4f is not a release run:
+its stages before the ECO were built by route4 from e1dca4e, whose inputs for those stages equal 3664443's. The
+release run from a clean checkout of 3664443 is run release11 (runs/release11.rst).

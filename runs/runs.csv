@@ -33,3 +33,7 @@ pl5b,4424de8,8,"ABC_AREA 1, -noabc, kit adder map",global route (0.2 ns of local
 route4,e1dca4e,8,"ABC_AREA 1, -noabc, kit adder map",route ECO (clean checkout; placement +0.071 with 0.2 ns local skew in the figure; clock tree -0.022; global route -0.092 with 1503 diodes; ECO stopped in round 2 on DRT-1231),-0.076,-0.211,0.473,0,,,,route4_release11.rst
 route4b,172c45b,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (nets beside legalized cells unwired; stopped in round 1 on DRT-1231 at the same pin),,,,,,,,route4_release11.rst
 route4c,bc01929,8,"ABC_AREA 1, -noabc, kit adder map",sign-off on route4's build with the ECO built again (SIGNOFF PASS 29; clock_report FAIL skew 0.726 ns at an SRAM clock pin behind an ECO antenna buffer; stage margins within; 1663 diodes),0.039,0,0.095,0,0,,477530,route4_release11.rst
+route4d,9514bb4,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (clock pins passed over in antenna buffering; stopped in round 2 on DRT-1231 at the same reset pin: a gcell line of the router's third pass),-0.084,-0.246,0.473,0,,,,route4_release11.rst
+route4e,9514bb4,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (with the gcell-line change of 3664443 only: pins across every gcell line unwired; ECO through; sign-off stopped after electrical failed on 3 pins at 0.524 ns),0.039,0,0.094,0,0,,,route4_release11.rst
+route4f,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off on route4's build with the ECO built again (closing slew pass; SIGNOFF PASS 29; every own check passed; skew 0.594 ns; 1678 diodes),0.039,0,0.094,0,0,54663,477654,route4_release11.rst
+release11,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (release 1.1: make signoff from a clean checkout; every stage built; every own check passed; stage margins held; 1678 diodes),0.039,0,0.094,0,0,54663,477654,release11.rst
