@@ -147,3 +147,20 @@ item texts apart from folder names, and clock_report.py at the three corners, po
 enable_paths.tcl, stage_paths.py and the hand-off port_timing.rst give the same output. The GDS and the
 databases differ in their bytes. So route4 reproduced every stage up to the detailed route as this run built it,
 and route4c's and route4f's stage figures were this flow's.
+
+5 Release11 rebuilt on a second machine
+=======================================
+
+Run release11-host2 rebuilt release 1.1 on another machine of the same kind (15 cores), from a new clone of
+commit 3664443 with an empty build folder, with the same command,
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8``. The run was held to 8 cores by CPU affinity while a CI run
+on the other 7 cores checked main. It ended without error after 5 hours 3 minutes, against about 2 hours 30 minutes on
+the first machine (126 minutes to the GDS, 23 for the sign-off command); the route ECO took 105 minutes by its own count.
+
+Every figure read matched release11's: the clock tree (-0.022 ns) and global route (-0.092 ns) stage slack, the
+route ECO's result lines (66 of 71 free cells moved in the first legalization, 1,458 split-pin nets unwired,
+133 cells moved, 2,041 nets rerouted, setup +0.039 ns and hold 0.094 ns after), SIGNOFF PASS (28 passed), scan
+shift and four-state PASS, clock_report (3.144 ns insertion, 0.594 ns skew), the floorplan, abstract and timing
+model checks (2,286 figures), rc_correlation (2.83%, 7.25%) and stage_margins (0.032, 0.061 and 0.131 ns, all
+within). The runs/signoff.csv that this --record run wrote is byte for byte the committed one. The --release
+run was not repeated on this machine.

@@ -37,3 +37,4 @@ route4d,9514bb4,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's buil
 route4e,9514bb4,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's build (with the gcell-line change of 3664443 only: pins across every gcell line unwired; ECO through; sign-off stopped after electrical failed on 3 pins at 0.524 ns),0.039,0,0.094,0,0,,,route4_release11.rst
 route4f,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off on route4's build with the ECO built again (closing slew pass; SIGNOFF PASS 29; every own check passed; skew 0.594 ns; 1678 diodes),0.039,0,0.094,0,0,54663,477654,route4_release11.rst
 release11,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (release 1.1: make signoff from a clean checkout; every stage built; every own check passed; stage margins held; 1678 diodes),0.039,0,0.094,0,0,54663,477654,release11.rst
+release11-host2,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (release 1.1 rebuilt from a clean checkout on a second machine; every figure and runs/signoff.csv as release11; 5 h 3 min),0.039,0,0.094,0,0,54663,477654,release11.rst

@@ -24,7 +24,8 @@ their checks, RC correlation and stage margins (run release11, runs/release11.rs
 signoff/vsb_sched.toml --release` on that database gave SIGNOFF PASS with the release bars (29 checks passed, the
 record check's 21 items among them), and signoff/pending is empty. The table below gives that release's figures,
 all from run release11. Release 1.0 is tag v1.0 on commit 33ed7a4, rebuilt from a clean checkout of it as run
-release1-rebuild; runs/release11.rst compares the two releases.
+release1-rebuild; runs/release11.rst compares the two releases. Run release11-host2 rebuilt release 1.1 the same way on a second machine and matched every figure,
+its runs/signoff.csv byte for byte (runs/release11.rst, section 5).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
