@@ -191,7 +191,7 @@ scan-shift: place
 fourstate: synth
 	scripts/fourstate.sh $(RESULTS)/1_2_yosys.v
 
-ci: test-model signoff-function place check-floorplan scan-shift signoff-early
+ci: test-model signoff-function settle-min-function place check-floorplan scan-shift signoff-early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -200,14 +200,22 @@ ci: test-model signoff-function place check-floorplan scan-shift signoff-early
 SIGNOFF_OUT  = build/signoff/vsb_sched
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
+
+# Release 1.1's database and then revision 1's, each signed off with its own
+# configuration. Both run, and the target fails if either failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory settle-min-signoff || status=1; \
+	exit $$status
 
 # The sign-off command first, then the project's own checks: scan shift,
 # four-state reset, clock insertion and skew, floorplan, the hand-off views
 # and their checks, RC correlation with the flow's own layer table, and the
 # stage margins. Every one runs, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: final
+signoff-base: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	SCAN_WORK=$(CURDIR)/build/scan scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
@@ -220,6 +228,12 @@ signoff: final
 	$(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
 	  --signoff $(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Settle floor ECO
+# ----------------------------------------------------------------------------
+
+-include eco/settle_min/settle_min.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off

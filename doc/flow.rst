@@ -482,3 +482,75 @@ power_groups.py                power by group from the sign-off instance table  
 tests/test_model.py            the reference model on hand-worked cases         a model without the first-word
                                                                                 price, and with a shifted window
 ============================== ================================================ =================================
+
+8 Settle floor ECO
+==================
+
+Revision 1 adds the settle floor register SETTLE_MIN (vsb_sched specification, section 9) as a functional ECO on
+release 1.1's final database. Release 1.1's RTL, bench, constraints and flow stay as they are, so that make
+rebuilds its database first. eco/settle_min/ holds the patches to the RTL, the model, the bench and its cases,
+which make applies to a copy in build/settle_min/, and the ECO stage (eco/settle_min/settle_min.mk).
+
+8.1 Steps
+---------
+
+The steps are below, with the make target of each.
+
+1. settle-min-copy: the copy of rtl/, tb/, model/ and tests/ under build/settle_min/, with both patches applied.
+2. settle-min-synth: synthesis of the patched copy with release 1.1's settings in the flow variant settle_min.
+   Its netlist is files.synth of the ECO's sign-off configuration, the reference for equivalence, and no cone of
+   it is copied into the layout. Any change of the RTL renumbers Yosys's names, so the unchanged units come out
+   mapped differently from release 1.1 (the eight lanes have 3,374 to 3,420 cells against 3,278 to 3,396).
+   The sign-off command's equivalence check was run once with release 1.1's layout against this netlist: it
+   proved every register of the unchanged units and left only the 42 blk_data and read_data registers that
+   the change feeds and the 21 new ones.
+3. settle-min-eco: eco/settle_min/settle_min_eco.tcl on a copy of release 1.1's 6_final.odb. The new logic in
+   front of the changed D pins is written as its own module (eco/settle_min/settle_min_logic.sv) and mapped by
+   Yosys with the sign-off corner's Liberty and the platform's don't-use list (logic_synth.tcl): the write
+   decode of 0x406, the compare and select of the queue head's settle time against SETTLE_MIN, and the
+   read-back bits. The ECO reads the mapped netlist, creates its 129 cells on the existing nets (the request
+   field registers, start, access_addr, and the nets on the D pins of blk_data[20:0] and read_data[20:0]),
+   creates the 21 scan flops with the names that synthesis gives them, and the two gate copies on the clk_core
+   leaf of the nearest copy of the blanker word's own clock gate. It splices the flops into the chain link
+   whose two ends lie nearest, and writes the chain report again from a trace of every chain.
+4. Placement: each new cell goes to the mean of the cells it shares nets with, filler cells nearest to it are
+   removed until there is three times its area free around it, and legalization runs with every start cell
+   locked. A legalization that would move a start cell stops the stage.
+5. Repair rounds, in release 1.1's route ECO order: slew and capacitance net by net on the nets the ECO touched,
+   setup in func mode, hold with the test controls free (which covers the new scan steps), then legalization,
+   unwiring of the changed nets and of the split-pin nets, and a detailed route. A start cell that repair sized
+   up keeps its origin where the sites it needs hold only fillers, and takes its old master back otherwise.
+6. Antenna rounds: a diode beside each pin over the ratio, and a detailed route.
+7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
+   variant.
+
+8.2 Targets
+-----------
+
+The targets of the frozen check were derived before the ECO's first run from the mapped ECO logic and from
+release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 129 cells
+(Yosys's count of settle_min_logic.sv), to which come the 21 flops and the two gate copies, 152 cells in all.
+The write data comes from the register port's field registers at the south edge (about y = 45 um) to the flops
+beside timing_gen (about y = 960 um), and SETTLE_MIN goes back south to the read-data register, so 42
+nets of about 1 mm are added, and the write enable crosses the same way. Two repair buffers a millimetre are
+allowed on each of these 43 nets, and ten hold buffers on the scan splice and the shift paths. Release 1.1's
+final database has 1,678 diodes on 414 nets, about four a repaired net, and four diodes are allowed on each of
+the 43 long nets. Filler cells that the ECO removes to make room and places again are not counted here, and
+neither are the filler cells of the finishing steps.
+
+The targets are given below.
+
+============== ========== ================================================================================
+Figure         Bound      Derivation
+============== ========== ================================================================================
+cells_added    at most    152 cells of the change, 86 repair buffers on the 43 long nets, 10 hold buffers
+               420        and 172 diodes
+cells_removed  0          repair keeps start cells, and only filler cells are removed
+cells_resized  at most 67 one size step for each start cell that drives a net the change loads: 21 field
+                          data, 12 field address, 1 field write and 1 start, 12 access_addr and 20 of the
+                          21 queue-head nets, whose loads grow
+cells_moved    0          every legalization runs with the start cells locked
+nets_rerouted  at most    about 360 nets that the change creates or whose pins change, and 1,458 split-pin
+               2,500      nets that release 1.1's route ECO unwired before each detailed route, with room
+                          for later rounds, as release 1.1's ECO rerouted 2,041 nets in all
+============== ========== ================================================================================

@@ -172,7 +172,8 @@ given below.
 Bits   Field      Meaning
 ====== ========== ======================================================================
 20:0   settle     settling time in ticks: the cost, and for the first shot of a subfield
-                  the larger of the main-deflector price and the cost
+                  the larger of the main-deflector price and the cost. In revision 1, the
+                  larger of that value and SETTLE_MIN (section 7.1)
 36:21  dwell      dwell in ticks, bits 15:0 of the dwell table entry of the shot's dose
 45:37  index      arrival index of the shot inside its subfield
 46     first      the shot is the first issued of its subfield
@@ -214,8 +215,9 @@ Address       Name          Access Content
                                    word, bit 3 empty subfield
 0x403         SHOTS         ro     blanker words sent since core reset, wraps
 0x404         SUBFIELDS     ro     main-deflector commands accepted since core reset, wraps
-0x405         CONFIG        ro     bits 3:0 LOOKAHEAD
-0x406-0xFFF                        read as 0, writes ignored
+0x405         CONFIG        ro     bits 3:0 LOOKAHEAD, bits 7:4 revision
+0x406         SETTLE_MIN    rw     revision 1: bits 20:0 settle floor in ticks, reset 0
+0x407-0xFFF                        read as 0, writes ignored
 ============= ============= ====== ==============================================================
 
 Bits not listed read as 0. A model entry (SUB_TABLE and SHAPE_TABLE) is laid out as follows.
@@ -231,9 +233,31 @@ Bits   Field      Meaning
 MD_TABLE entries use bits 20:0 as the price in ticks, and DWELL_TABLE entries bits 15:0 as the dwell in ticks.
 The other bits are stored and read back but not used.
 
+CONFIG bits 7:4 give the revision of the block. Releases 1.0 and 1.1 are revision 0, in which CONFIG reads 0x08
+and address 0x406 reads as 0 and ignores writes. Release 1.2 is revision 1, in which CONFIG reads 0x18.
+
 STATUS.idle is 1 when the intake expects a header with none pending, both window halves are free, no shot waits
 in the refill or the candidate pool, no issue is in progress, the segment loader and the main-deflector unit are
 idle and the timing generator holds no word.
+
+7.1 Settle floor
+----------------
+
+SETTLE_MIN, from revision 1, sets a floor on the settle field of every blanker word, because the deflection
+amplifiers need a minimum settle after every shot however short the jump. The settle field of each word is the
+larger of its revision 0 value and SETTLE_MIN. The cost that orders the issue does not change, so the issue
+order, the main-deflector commands, the dwell and the index are those of revision 0. With SETTLE_MIN at 0 every
+port behaves as in revision 0, apart from reads of CONFIG and of 0x406.
+
+SETTLE_MIN can be written at any time, with CONTROL.enable at 0 or 1 and with words flowing. Bits 31:21 of the
+write data are ignored and read as 0. A write is performed by the core on a clk_core rising edge, its landing
+edge. Counted from the clk_reg rising edge that first samples reg_req high with the port idle, the landing edge
+is the third clk_core rising edge after it, or the fourth when the first synchronizer stage misses the request.
+Each blanker word is presented on a clk_core rising edge, after which blk_valid is high with its blk_data for
+one cycle, and it is built on that edge from the SETTLE_MIN held before the edge. A word presented on the
+landing edge or before carries the old floor, and every word presented after it carries the new one, until the
+next core reset. So every word presented after reg_ack of the write carries the new floor. A word always
+carries all 21 bits of one value.
 
 8 Contention and ordering
 =========================
@@ -254,9 +278,13 @@ The two window halves                     Subfields take the halves strictly in 
                                           refill reads an index only after it has been written.
 mdc command against blanker words         Fixed order: the command of subfield s follows the last word of s-1
                                           and precedes the first word of s.
+SETTLE_MIN write while words flow         Words presented on or before the landing edge carry the old floor,
+                                          and later words the new one (section 7.1). No word mixes bits of the
+                                          two values.
 Core reset during a register access       The access either completes before the reset or is performed once
                                           more after it. Writes rewrite the same value, and reads have no side
-                                          effect. ERROR writes clear the same bits.
+                                          effect. ERROR writes clear the same bits. A SETTLE_MIN write that is
+                                          performed again after the reset sets the floor that the reset cleared.
 Register-port reset during an access      The access is performed at most once, with the fields as held, since
                                           the field registers take no reset. reg_ack is not raised for it, and
                                           the master repeats the access.
@@ -275,10 +303,13 @@ minimum lengths below cover every clock, pipeline and handshake that each reset 
 Reset      Minimum length                               Clears
 ========== ============================================ ==============================================
 rst_core_n 3 clk_reg periods + 2 clk_core periods       everything on clk_core except the SRAM contents
-           (145 ns)                                     and the registers at SRAM pins
+           (145 ns)                                     and the registers at SRAM pins, SETTLE_MIN
+                                                        included
 rst_reg_n  4 clk_reg periods (160 ns)                   the register port's control, not its held
                                                         fields or read data
 ========== ============================================ ==============================================
+
+A register-port reset alone keeps SETTLE_MIN, because the register is in the core.
 
 No port accepts a transfer while the logic behind it is in reset. shot_ready, mdc_valid and blk_valid are low
 from the assertion of rst_core_n until the cycle after its synchronized release. reg_ack is low while rst_reg_n

@@ -104,7 +104,9 @@ shots or more.
 md_unit reads the settle table for each non-empty subfield and offers its origin on the main-deflector command
 once the last blanker word of the subfield before has been sent. timing_gen reads the dwell table for each
 issued shot, sends the first word of a subfield only once its command has been accepted, and puts the larger of
-the main-deflector price and the shot's settle time into that first word.
+the main-deflector price and the shot's settle time into that first word. From revision 1 (release 1.2) the
+settle time of every word is at least SETTLE_MIN, a floor in ticks written over the register port and applied at
+the head of timing_gen's queue as each word is taken for the link (section 9).
 
 3 Clocks, resets and modes
 ==========================
@@ -338,3 +340,19 @@ setup margin against the sign-off WNS.
 Sign-off is the installed command signoff, configured in signoff/vsb_sched.toml, which includes the
 specification's limits in signoff/vsb_sched.limits.toml. The modes are func and shift, and the corners are
 ss_100C_1v60 (slow), tt_025C_1v80 (typical) and ff_n40C_1v95 (fast).
+
+9 Revision 1
+============
+
+Release 1.2 is revision 1, release 1.1 with one functional change made as an ECO on its routed database. The
+register SETTLE_MIN (0x406) sets a floor on the settle field of every blanker word, and CONFIG bits 7:4 read 1.
+The cost that orders the issue is unchanged, so the issue order, the main-deflector commands, the dwell and the
+index are those of release 1.1. The register, its timing against traffic and its resets are given in the
+document vsb_sched interface, sections 7.1, 8 and 9.
+
+The change adds the 21 SETTLE_MIN flops with their write enable and clock gate in csr, the read-back of 0x406
+and the revision bit in the read-data cone, and a compare and select of the queue head's settle time against
+SETTLE_MIN in front of blk_data[20:0] in timing_gen. SETTLE_MIN is written in clk_core through the existing
+register handshake, so no clock crossing is added. The frozen RTL stays in rtl/, and the change is a patch in
+eco/settle_min/ that the build applies to a copy.
+
