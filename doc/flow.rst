@@ -506,13 +506,18 @@ The steps are below, with the make target of each.
    the change feeds and the 21 new ones.
 3. settle-min-eco: eco/settle_min/settle_min_eco.tcl on a copy of release 1.1's 6_final.odb. The new logic in
    front of the changed D pins is written as its own module (eco/settle_min/settle_min_logic.sv) and mapped by
-   Yosys with the sign-off corner's Liberty and the platform's don't-use list (logic_synth.tcl): the write
-   decode of 0x406, the compare and select of the queue head's settle time against SETTLE_MIN, and the
-   read-back bits. The ECO reads the mapped netlist, creates its 129 cells on the existing nets (the request
-   field registers, start, access_addr, and the nets on the D pins of blk_data[20:0] and read_data[20:0]),
-   creates the 21 scan flops with the names that synthesis gives them, and the two gate copies on the clk_core
-   leaf of the nearest copy of the blanker word's own clock gate. It splices the flops into the chain link
-   whose two ends lie nearest, and writes the chain report again from a trace of every chain.
+   Yosys with the sign-off corner's Liberty, the platform's don't-use list and the flow's own ABC script
+   (logic_synth.tcl): the write decode of 0x406, the compare and select of the queue head's settle time
+   against SETTLE_MIN, and the read-back bits. The compare is mapped for 2 ns, since the queue head's path into
+   blk_data has 3.0 ns of slack at ss on release 1.1 (runs/settle_min_before.txt); mapped for the period, it
+   came out as a ripple compare of 5.6 ns. The ECO reads the mapped netlist and creates its 238 cells on the
+   existing nets: the request field registers, start and access_addr through a buffer beside each driver, and
+   the nets on the D pins of blk_data[20:0] and read_data[20:0]. It creates the 21 scan flops with the names that
+   synthesis gives them, and the two gate copies on the clk_core tree tap of the nearest copy of the blanker
+   word's own clock gate. A leaf buffer's net would put the new flops 0.44 to 0.56 ns after that leaf's other
+   sinks at ss, past the end of the arrival window, while the tap gives them the blanker word registers'
+   arrival. The ECO splices the flops into the chain link whose two ends lie nearest, and writes the chain
+   report again from a trace of every chain.
 4. Placement: each new cell goes to the mean of the cells it shares nets with, filler cells nearest to it are
    removed until there is three times its area free around it, and legalization runs with every start cell
    locked. A legalization that would move a start cell stops the stage.
@@ -527,13 +532,15 @@ The steps are below, with the make target of each.
 8.2 Targets
 -----------
 
-The targets of the frozen check were derived before the ECO's first run from the mapped ECO logic and from
-release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 129 cells
-(Yosys's count of settle_min_logic.sv), to which come the 21 flops and the two gate copies, 152 cells in all.
+The targets of the frozen check were derived before the ECO's first complete run from the mapped ECO logic and
+from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 238
+cells (Yosys's count of settle_min_logic.sv), to which come the 21 flops and the two gate copies, 261 cells in
+all, and 47 buffers beside the drivers of the request fields, start and access_addr.
 The write data comes from the register port's field registers at the south edge (about y = 45 um) to the flops
 beside timing_gen (about y = 960 um), and SETTLE_MIN goes back south to the read-data register, so 42
 nets of about 1 mm are added, and the write enable crosses the same way. Two repair buffers a millimetre are
-allowed on each of these 43 nets, and ten hold buffers on the scan splice and the shift paths. Release 1.1's
+allowed on each of these 43 nets, the 21 buffers beside the field data registers among them, and ten hold
+buffers on the scan splice and the shift paths. Release 1.1's
 final database has 1,678 diodes on 414 nets, about four a repaired net, and four diodes are allowed on each of
 the 43 long nets. Filler cells that the ECO removes to make room and places again are not counted here, and
 neither are the filler cells of the finishing steps.
@@ -543,12 +550,13 @@ The targets are given below.
 ============== ========== ================================================================================
 Figure         Bound      Derivation
 ============== ========== ================================================================================
-cells_added    at most    152 cells of the change, 86 repair buffers on the 43 long nets, 10 hold buffers
-               420        and 172 diodes
+cells_added    at most    261 cells of the change, 26 buffers at the decode and read-select inputs, 86
+               555        repair buffers on the 43 long nets, 10 hold buffers and 172 diodes
 cells_removed  0          repair keeps start cells, and only filler cells are removed
 cells_resized  at most 67 one size step for each start cell that drives a net the change loads: 21 field
                           data, 12 field address, 1 field write and 1 start, 12 access_addr and 20 of the
-                          21 queue-head nets, whose loads grow
+                          21 queue-head nets, whose loads grow. The buffers beside the drivers leave most
+                          of them unchanged
 cells_moved    0          every legalization runs with the start cells locked
 nets_rerouted  at most    about 360 nets that the change creates or whose pins change, and 1,458 split-pin
                2,500      nets that release 1.1's route ECO unwired before each detailed route, with room

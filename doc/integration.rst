@@ -300,3 +300,29 @@ The chip should therefore time the block with the model and its own OCV derates,
 and with its real drivers and loads at the pins. The models count from the block's clock and data pins, with
 the block's clock tree inside their arcs. The SRAMs' typical-only view sits in every arc through an
 SRAM, as section 8 says.
+
+10 Revision 1
+=============
+
+Release 1.2 is revision 1 of the block: release 1.1 with the settle floor register SETTLE_MIN, made as an ECO
+on release 1.1's routed database. The ports, pins, outline, supply pins, obstruction and clocking are those of
+release 1.1, so the chip's floorplan, grid and pin connections do not change between the two. The register is
+given below.
+
+========= =========== ====== ============================================================================
+Address   Name        Access Content
+========= =========== ====== ============================================================================
+0x405     CONFIG      ro     bits 3:0 LOOKAHEAD (8), bits 7:4 revision: 0 in releases 1.0 and 1.1, 1 in 1.2
+0x406     SETTLE_MIN  rw     bits 20:0 settle floor in ticks, reset 0 by rst_core_n, kept by rst_reg_n
+========= =========== ====== ============================================================================
+
+Software tells the revisions apart by CONFIG bits 7:4, read after reset. CONFIG reads 0x08 on revision 0 and
+0x18 on revision 1. On revision 0 a write to 0x406 is ignored and 0x406 reads 0, so a driver that writes
+SETTLE_MIN and reads it back also finds the revision, but CONFIG is the one to rely on. SETTLE_MIN is cleared by
+every core reset, so the driver writes it again after each one. It can be written with traffic running, and
+every blanker word after the write's reg_ack carries the new floor. With SETTLE_MIN at 0 the blanker words are
+those of revision 0.
+
+The hand-off views of revision 1 are built by `make settle-min-handoff` in build/handoff_settle_min, with the
+same names and checks as release 1.1's. The figures of revision 1 are given in the README and in the run
+record of its release run.

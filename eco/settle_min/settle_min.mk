@@ -66,6 +66,7 @@ ECO_SETTINGS = \
   ECO_FLOP_OFFSET=30 \
   ECO_GATE=sky130_fd_sc_hd__sdlclkp_4 \
   ECO_GATE_COPIES=2 \
+  ECO_BUFFER=sky130_fd_sc_hd__buf_2 \
   ECO_CLOCK_GATE='u_timing/u_output_gate.u_cell*' \
   ECO_DIODE=sky130_fd_sc_hd__diode_2
 

@@ -77,9 +77,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [eco_centroid $blk_flops] blk_x blk_y
 set flop_point [list [expr {$blk_x - round($::env(ECO_FLOP_OFFSET) * $dbu)}] $blk_y]
 
-# The new gates hang on the leaf that clocks the nearest copy of the blanker
-# word's own gate, so that the floor's launch and the word's capture share
-# their clock path down to the gates.
+# The new gates hang on the tree tap that clocks the nearest copy of the
+# blanker word's own gate, so that the floor's launch and the word's capture
+# share their clock path down to the gates. A gate on a leaf buffer's net
+# would put its flops 0.44 to 0.56 ns after that leaf's other sinks at ss,
+# past the end of the arrival window.
 set output_gates {}
 foreach inst [$block getInsts] {
     if {[string match $::env(ECO_CLOCK_GATE) [$inst getName]]} {
@@ -92,7 +94,7 @@ if {![llength $output_gates]} {
 set output_gate [eco_nearest $output_gates $flop_point]
 set leaf [eco_pin_net $output_gate CLK]
 set gate_test_enable [eco_pin_net $output_gate SCE]
-puts "ECO: new clock gates on leaf [$leaf getName] of [$output_gate getName], test enable [$gate_test_enable getName]"
+puts "ECO: new clock gates on tap [$leaf getName] of [$output_gate getName], test enable [$gate_test_enable getName]"
 
 # ----------------------------------------------------------------------------
 # Settle floor registers
@@ -100,6 +102,33 @@ puts "ECO: new clock gates on leaf [$leaf getName] of [$output_gate getName], te
 
 global_route -start_incremental
 set pins_before [net_pins]
+
+# The register port's fields, start and access_addr reach the new cells
+# through a buffer beside their driver, so that a start cell sees one small
+# load more and repair can size the new buffer instead of the start cell.
+set isolated [concat $field_wdata $field_addr [list $field_write $start] $access_addr]
+set taps [dict create]
+foreach net $isolated {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "ECO: net [$net getName] has no driver"
+    }
+    set buffer [eco_new_inst $::env(ECO_BUFFER) "eco_settle_tap_[incr tap_count]" [eco_center $driver]]
+    set tapped [eco_new_net "eco_settle_tap_net$tap_count"]
+    eco_connect $buffer A $net
+    eco_connect $buffer X $tapped
+    dict set taps $net $tapped
+}
+foreach name {field_wdata field_addr access_addr} {
+    set $name [lmap net [set $name] {dict get $taps $net}]
+}
+set field_write [dict get $taps $field_write]
+set start [dict get $taps $start]
 
 set reset_flops [eco_cells_with_pin sky130_fd_sc_hd__sdfr* RESET_B]
 set settle_flops {}
