@@ -31,6 +31,11 @@ UTILIZATION         := $(call config_value,CORE_UTILIZATION_TARGET)
 RESULTS = $(WORK_HOME)/results/sky130hd/vsb_sched/base
 REPORTS = $(WORK_HOME)/reports/sky130hd/vsb_sched/base
 
+# The stamps follow the base results alone. RESULTS can be given on the
+# command line for the hand-off of another results folder, and the stamps
+# must not be forgotten then.
+STAGE_RESULTS := $(WORK_HOME)/results/sky130hd/vsb_sched/base
+
 # ----------------------------------------------------------------------------
 # Input hashes
 # ----------------------------------------------------------------------------
@@ -44,7 +49,7 @@ files_hash = $(shell find $(1) -maxdepth 0 -type f 2>/dev/null | LC_ALL=C sort |
 text_hash  = $(shell printf '%s' '$(1)' | sha256sum | cut -c1-16)
 settings   = $(shell awk -v stage='$(1)' 'previous ~ /^# ----------/ && /^# [A-Z]/ { title = substr($$0, 3) } \
                { previous = $$0 } title == "Design and platform" || title == stage' $(CONFIG) | sha256sum | cut -c1-16)
-forget     = $(if $(wildcard $(RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))
+forget     = $(if $(wildcard $(STAGE_RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))
 
 PLATFORM_HASH  := $(call files_hash,flow/platform/* flow/rc/* signoff/vsb_sched.limits.toml)
 VIEWS_HASH     := $(call files_hash,flow/views/*)

@@ -250,9 +250,11 @@ order, the main-deflector commands, the dwell and the index are those of revisio
 port behaves as in revision 0, apart from reads of CONFIG and of 0x406.
 
 SETTLE_MIN can be written at any time, with CONTROL.enable at 0 or 1 and with words flowing. Bits 31:21 of the
-write data are ignored and read as 0. A write is performed by the core on a clk_core rising edge, its landing
-edge. Counted from the clk_reg rising edge that first samples reg_req high with the port idle, the landing edge
-is the third clk_core rising edge after it, or the fourth when the first synchronizer stage misses the request.
+write data are ignored and read as 0. A write of SETTLE_MIN leaves ERROR and the segment banks as they are. A
+write is performed by the core on a clk_core rising edge, its landing edge. The port is idle five clk_reg cycles
+after the previous reg_ack and after the release of rst_reg_n. Counted from the clk_reg rising edge that first
+samples reg_req high with the port idle, the landing edge is the third clk_core rising edge after it, or the
+fourth when the first synchronizer stage misses the request.
 Each blanker word is presented on a clk_core rising edge, after which blk_valid is high with its blk_data for
 one cycle, and it is built on that edge from the SETTLE_MIN held before the edge. A word presented on the
 landing edge or before carries the old floor, and every word presented after it carries the new one, until the
@@ -284,7 +286,9 @@ SETTLE_MIN write while words flow         Words presented on or before the landi
 Core reset during a register access       The access either completes before the reset or is performed once
                                           more after it. Writes rewrite the same value, and reads have no side
                                           effect. ERROR writes clear the same bits. A SETTLE_MIN write that is
-                                          performed again after the reset sets the floor that the reset cleared.
+                                          performed again after the reset sets the floor that the reset cleared,
+                                          and one whose reg_ack has risen is not performed again. A SETTLE_MIN
+                                          read cut by the reset returns the floor held before it or 0.
 Register-port reset during an access      The access is performed at most once, with the fields as held, since
                                           the field registers take no reset. reg_ack is not raised for it, and
                                           the master repeats the access.

@@ -54,7 +54,7 @@
     "data": [
       "build/settle_min/tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

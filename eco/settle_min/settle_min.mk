@@ -55,7 +55,7 @@ $(STAMPS)/settle_min_synth.$(ECO_SYNTH_HASH): | $(SETUP_STAGES)
 # changed D pins is mapped on its own (eco/settle_min/settle_min_logic.sv),
 # so that every existing cone keeps its placed cells and repair buffers.
 ECO_LIBERTY      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-ECO_HASH_INPUTS  = $(FINAL_HASH) $(call files_hash,$(ECO_DIR)/*.tcl $(ECO_DIR)/*.sv $(ECO_DIR)/settle_min.mk flow/eco/*)
+ECO_HASH_INPUTS  = $(FINAL_HASH) $(call files_hash,$(ECO_DIR)/*.tcl $(ECO_DIR)/*.sv flow/eco/*)
 
 # Cells and placement of the change
 ECO_SETTINGS = \
@@ -97,7 +97,7 @@ $(STAMPS)/settle_min_final.$(ECO_STAGE_HASH): $(STAMPS)/settle_min_eco.$(ECO_STA
 ECO_SIGNOFF_OUT = build/signoff/vsb_sched-settle_min
 ECO_HANDOFF_DIR = $(CURDIR)/build/handoff_settle_min
 
-.PHONY: settle-min-signoff settle-min-function settle-min-check-floorplan
+.PHONY: settle-min-signoff settle-min-function settle-min-check-floorplan settle-min-handoff
 
 # The sign-off command on the edited database, then the project's own checks
 # on it as on release 1.1's: scan shift through every chain with the new
@@ -114,8 +114,7 @@ settle-min-signoff: $(STAMPS)/settle_min_final.$(ECO_STAGE_HASH) settle-min-synt
 	spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -n 1); \
 	$(PYTHON) scripts/clock_report.py $${spef:+--spef $$spef} $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory settle-min-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_STAGES= RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory settle-min-handoff HANDOFF_STAGES= || status=1; \
 	$(PYTHON) scripts/rc_correlation.py --work $(CURDIR)/build/rc_settle_min $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
 	  --signoff $(ECO_SIGNOFF_OUT)/report.json || status=1; \
@@ -129,6 +128,12 @@ settle-min-check-floorplan:
 	  --placed $(ECO_RESULTS)/6_final.odb \
 	  --config $(CONFIG) \
 	  --limits signoff/vsb_sched.limits.toml
+
+# Hand-off views of the edited block, with release 1.1's names and checks
+settle-min-handoff: | $(HANDOFF_STAGES:final=settle-min-final)
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/handoff/handoff.mk handoff HANDOFF_STAGES= \
+	  RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  WORK_HOME=$(WORK_HOME) VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON)
 
 # Function checks of the patched copy, as continuous integration runs them
 settle-min-function:

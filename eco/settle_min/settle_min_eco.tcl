@@ -274,7 +274,10 @@ eco_chain_report $chains $::env(REPORTS_DIR)/scan_chains.rpt
 # Each round repairs slew and capacitance on the nets that the ECO touched,
 # setup in functional mode and hold with the test controls free, which
 # covers the new scan steps, then legalizes the new cells and routes the
-# changed nets. A start cell that repair resized keeps its origin or its old
+# changed nets. Cells made in the database have no supply nets until
+# global_connect, and the detailed router takes their rail pins for shorts
+# against the followpin rails: run sm1b stalled at 9,400 violations, 5,267
+# of them met1 shorts. Supply pins are joined before every detailed route. A start cell that repair resized keeps its origin or its old
 # master (eco_settle_resized), since no start cell may move.
 proc estimate_under_extraction {spef_stem} {
     estimate_parasitics -placement
@@ -328,6 +331,10 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
     eco_place_new
     unwire_changed_nets $pins_before
     global_route -end_incremental
+    join_supply_pins
+    if {$repair_round == 1} {
+        write_db $::env(OBJECTS_DIR)/5_4_eco_preroute.odb
+    }
     route_detailed
 }
 
@@ -363,6 +370,7 @@ while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     eco_place_new
     unwire_changed_nets $pins_before
     global_route -end_incremental
+    join_supply_pins
     route_detailed
     set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
 }

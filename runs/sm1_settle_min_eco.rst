@@ -1,0 +1,69 @@
+sm1: the settle floor ECO on release 1.1's database
+====================================================
+
+1 Start
+=======
+
+The ECO works on release 1.1's final database as rebuilt by run release11-host2 (runs/release11.rst, section 5),
+whose 6_final.odb has the sha256 that sign-off read in that run. The build folder of that run was copied into
+this checkout's build folder, and its stage stamps were named again for the checkout's path, which the stamps
+hash; no stage of release 1.1 was run again. Its setup slack at blk_data[20:0], at the read-data register and at
+the ports, the clk_core arrivals around timing_gen at ss and ff, the nearest scan chains and the free area were
+read before the patch with scripts/eco_region.tcl (runs/settle_min_before.txt). The figures that decided the ECO
+are these:
+
+- blk_data[20:0] D pins have +3.015 ns of setup slack at ss (bit 19), every bit from u_timing/read_pointer[0];
+  the ports +3.660 ns; the read-data register's bits 20:0 +5.408 to +6.119 ns.
+- The clk_core arrival window is 2.550 to 3.144 ns at ss (0.594 ns) and 0.992 to 1.212 ns at ff, set by the pool
+  slots. blk_data's clock pins arrive at 2.857 to 2.963 ns at ss on u_timing/output_clk copies 4 to 7.
+- A gate copy on a leaf buffer's net would put its flops 0.44 to 0.56 ns after that leaf, past 3.144 ns at ss,
+  so the new gates go on the tree tap of a blanker word gate copy (clk_core_tree_1230_net, 110.6 fF).
+- Chain 3 has a flop 5.9 um from the blk_data centroid and 140 flops within 100 um.
+- The 100 um box around blk_data is at 77.5% without fill, with 1,902 um2 of fill.
+
+2 Trials
+========
+
+Trials sm1a and sm1b were stopped and left no database. Their lines, from
+build/orfs/logs/sky130hd/vsb_sched/settle_min/5_4_settle_min_eco.log, are below.
+
+Run sm1a mapped the ECO logic for the 12.5 ns period. Setup repair then worked on a 21-bit ripple compare:
+
+::
+
+    final |   0 |   177 |   83 |   8 |  26 |  +0.1% |  0.006 |  -34.1 |  0.0 |  0 | u_timing/blk_data\[11\]$_DFF_PN0_/D
+    ECO: of 100 start cells that repair resized, 16 keep their origin and 84 are restored
+
+With the netlist read in OpenSTA alone, that compare and select took 5.56 ns at ss; mapped for 2 ns with the
+flow's own ABC script (abc_area.script, which maps for delay and then buffers and sizes) it takes 2.01 ns, with
+236 cells against 129. The run was stopped, and the logic is now mapped that way. Repair had also sized up 100
+start cells that drive the nets the change loads; the request fields, start and access_addr now reach the new
+cells through a buffer beside each driver.
+
+Run sm1b, with both changes, repaired without resizing most start cells and found no setup or hold violation:
+
+::
+
+    ECO: 409 touched nets repaired for slew and capacitance
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    ECO: of 21 start cells that repair resized, 9 keep their origin and 12 are restored
+    ECO: wires of 114 changed nets removed
+    ECO: wires of 1185 nets with pins across router regions removed
+    ECO: detailed route of 2725 nets without wires
+
+Its detailed route did not converge. Release 1.1's route ECO began at 5,652 violations and was clean after ten
+passes; sm1b began at 20,322 and stood at 9,400 after three, most of them shorts on met1, and a pass took 27
+minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20322.
+    [INFO DRT-0199]   Number of violations = 11538.
+    [INFO DRT-0199]   Number of violations = 10495.
+    [INFO DRT-0199]   Number of violations = 9400.
+    Short                0   5267      7   2198      1    367     47
+
+The cells that the ECO makes in the database had no supply nets before the detailed route, since the supply
+pins were joined only after the last route, as in release 1.1's route ECO. The run was stopped, and the supply
+pins are now joined before every detailed route.
