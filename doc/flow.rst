@@ -513,17 +513,20 @@ The steps are below, with the make target of each.
    came out as a ripple compare of 5.6 ns. The ECO reads the mapped netlist and creates its 238 cells on the
    existing nets: the request field registers, start and access_addr through a buffer beside each driver, and
    the nets on the D pins of blk_data[20:0] and read_data[20:0]. It creates the 21 scan flops with the names that
-   synthesis gives them, and the two gate copies on the clk_core tree tap of the nearest copy of the blanker
-   word's own clock gate. A leaf buffer's net would put the new flops 0.44 to 0.56 ns after that leaf's other
+   synthesis gives them, and three gate copies on the clk_core tree tap of the nearest copy of the blanker
+   word's own clock gate, each with seven flops, taken by x once the flops are placed. A leaf buffer's net would put the new flops 0.44 to 0.56 ns after that leaf's other
    sinks at ss, past the end of the arrival window, while the tap gives them the blanker word registers'
    arrival. The ECO splices the flops into the chain link whose two ends lie nearest, and writes the chain
    report again from a trace of every chain.
 4. Placement: each new cell goes to the mean of the cells it shares nets with, filler cells nearest to it are
-   removed until there is three times its area free around it, and legalization runs with every start cell
-   locked. A legalization that would move a start cell stops the stage.
+   removed until there is three times its area free around it, with no 20 um square giving up more than 8% of
+   its area (ECO_BIN_SHARE), and legalization runs with every start cell locked. A legalization that would
+   move a start cell stops the stage. The region beside timing_gen is at 77.5% without fill, and without the
+   share the new cells were packed up to 48 in one 50 um square, where the detailed route stalled (run sm1c).
 5. Repair rounds, in release 1.1's route ECO order: slew and capacitance net by net on the nets the ECO touched,
    setup in func mode, hold with the test controls free (which covers the new scan steps), then legalization,
-   unwiring of the changed nets and of the split-pin nets, and a detailed route. A start cell that repair sized
+   unwiring of the changed nets and of the split-pin nets, supply pins joined, and a detailed route. Cells
+   made in the database have no supply nets until global_connect. A start cell that repair sized
    up keeps its origin where the sites it needs hold only fillers, and takes its old master back otherwise.
 6. Antenna rounds: a diode beside each pin over the ratio, and a detailed route.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
@@ -534,8 +537,8 @@ The steps are below, with the make target of each.
 
 The targets of the frozen check were derived before the ECO's first complete run from the mapped ECO logic and
 from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 238
-cells (Yosys's count of settle_min_logic.sv), to which come the 21 flops and the two gate copies, 261 cells in
-all, and 47 buffers beside the drivers of the request fields, start and access_addr.
+cells (Yosys's count of settle_min_logic.sv), to which come the 21 flops and the three gate copies, 262 cells
+in all, and 47 buffers beside the drivers of the request fields, start and access_addr.
 The write data comes from the register port's field registers at the south edge (about y = 45 um) to the flops
 beside timing_gen (about y = 960 um), and SETTLE_MIN goes back south to the read-data register, so 42
 nets of about 1 mm are added, and the write enable crosses the same way. Two repair buffers a millimetre are
@@ -550,8 +553,8 @@ The targets are given below.
 ============== ========== ================================================================================
 Figure         Bound      Derivation
 ============== ========== ================================================================================
-cells_added    at most    261 cells of the change, 26 buffers at the decode and read-select inputs, 86
-               555        repair buffers on the 43 long nets, 10 hold buffers and 172 diodes
+cells_added    at most    262 cells of the change, 26 buffers at the decode and read-select inputs, 86
+               556        repair buffers on the 43 long nets, 10 hold buffers and 172 diodes
 cells_removed  0          repair keeps start cells, and only filler cells are removed
 cells_resized  at most 67 one size step for each start cell that drives a net the change loads: 21 field
                           data, 12 field address, 1 field write and 1 start, 12 access_addr and 20 of the

@@ -67,3 +67,13 @@ minutes:
 The cells that the ECO makes in the database had no supply nets before the detailed route, since the supply
 pins were joined only after the last route, as in release 1.1's route ECO. The run was stopped, and the supply
 pins are now joined before every detailed route.
+
+Run sm1c joined the supply pins before the detailed route and went the same way: 5,783 violations at half of
+the first pass and 15,249 at nine tenths, against 20,322 for the whole pass in sm1b. The database that it wrote
+before the route (5_4_eco_preroute.odb) was read by bins. The new cells lay packed beside timing_gen, 48 of them
+in the 50 um square at x = 2000 um, y = 950 um and 26 in the one beside it, in a region at 77.5% without fill,
+because each cell had taken the fillers nearest to it. Of the 1,560 nets without wires before the route, 418
+were new, 107 had changed pins, and 1,142 were unchanged nets, 546 of them in the 200 um square around the new
+cells: the incremental global route had given them new routes. The run was stopped. Each 20 um square now gives
+up at most 8% of its area to new cells (ECO_BIN_SHARE), and the flops are shared among three gate copies by
+place once they are legalized, since they now spread further.

@@ -76,4 +76,5 @@ def main():
     print(f"{sys.argv[2]}: {width} x {height} pixels, {painted} instances")
 
 
-main()
+if __name__ == "__main__":
+    main()

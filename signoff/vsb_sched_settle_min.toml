@@ -22,18 +22,18 @@ gds   = "build/orfs/results/sky130hd/vsb_sched/settle_min/6_final.gds"
 # Release 1.1's final database is the start. Ports, pins, outline, every start
 # cell's place and the clock tree are kept. The exceptions are the cells that
 # the change adds to the clock tree: the 21 SETTLE_MIN flops, which are new
-# sinks, and the two copies of their clock gate, which are new tree cells on
+# sinks, and the three copies of their clock gate, which are new tree cells on
 # an existing leaf.
 [frozen]
 start  = "build/orfs/results/sky130hd/vsb_sched/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_csr/settle_min*", "u_csr/u_settle_gate*"]
-reason = "u_csr/settle_min* are the 21 new SETTLE_MIN flops, new sinks of the clk_core tree; u_csr/u_settle_gate* are the two new copies of their clock gate, hung on an existing clk_core leaf"
+reason = "u_csr/settle_min* are the 21 new SETTLE_MIN flops, new sinks of the clk_core tree; u_csr/u_settle_gate* are the three new copies of their clock gate, hung on an existing clk_core tree tap"
 
 # Targets of the change, derived before its first run (flow notes, section 8.2)
 [[goal]]
 figure = "cells_added"
-max = 555
+max = 556
 
 [[goal]]
 figure = "cells_removed"

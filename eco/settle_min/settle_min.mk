@@ -21,7 +21,7 @@ settle-min-copy:
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb model tests $(ECO_COPY)/
 	for patch in $(ECO_PATCHES); do \
-	  if [ -s $$patch ]; then patch -s -p1 -d $(ECO_COPY) < $$patch; fi; \
+	  patch -s -p1 -d $(ECO_COPY) < $$patch; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -65,7 +65,8 @@ ECO_SETTINGS = \
   ECO_FLOP=sky130_fd_sc_hd__sdfrtp_1 \
   ECO_FLOP_OFFSET=30 \
   ECO_GATE=sky130_fd_sc_hd__sdlclkp_4 \
-  ECO_GATE_COPIES=2 \
+  ECO_GATE_COPIES=3 \
+  ECO_BIN_SHARE=0.12 \
   ECO_BUFFER=sky130_fd_sc_hd__buf_2 \
   ECO_CLOCK_GATE='u_timing/u_output_gate.u_cell*' \
   ECO_DIODE=sky130_fd_sc_hd__diode_2

@@ -208,6 +208,21 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 
 eco_spread [concat $::eco_logic_cells $gates] 20
 eco_place_new
+
+# Once the flops have their places, each copy takes the flops of one part
+# of the group by x and moves to their middle.
+set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [eco_center $a] 0] - [lindex [eco_center $b] 0]}}}} $settle_flops]
+foreach gate $gates copy [lsearch -all [lrepeat $copies x] x] {
+    set members [lrange $ordered [expr {$copy * $per_copy}] [expr {($copy + 1) * $per_copy - 1}]]
+    foreach flop $members {
+        eco_connect $flop CLK [eco_pin_net $gate GCLK]
+    }
+    lassign [eco_centroid $members] gate_x gate_y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$gate_x - [$master getWidth] / 2}] [expr {$gate_y - [$master getHeight] / 2}]
+}
+eco_place_new
 foreach gate $gates {
     set members {}
     foreach iterm [[eco_pin_net $gate GCLK] getITerms] {

@@ -239,73 +239,127 @@ proc eco_is_fill {inst} {
     return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
 }
 
-# Filler cells nearest to each new cell are removed until the free area
-# around it is a few times its own, so that legalization with every start
-# cell locked finds room within a short distance, and the cell is moved to
-# the middle of the room. Only fillers go. The search widens ring by ring of
-# 20 um bins, up to 400 um, because a cell that sits between its loads can
-# fall on a macro.
-proc eco_clear_fill {insts factor} {
+# Each new cell takes a run of adjacent filler cells in one row, wide enough
+# for the cell and a site on each side, the run nearest to it, and goes to the
+# middle of that room, in the row's orientation. Only fillers go. The search
+# widens ring by ring of 20 um bins, up to 400 um, because a cell that sits
+# between its loads can fall on a macro. No bin gives up more than
+# ECO_BIN_SHARE of its area: the region beside timing_gen is at 77% without
+# fill, and run sm1c, which took the nearest fillers alone, put 48 new cells
+# in one 50 um square and stalled in detailed routing.
+proc eco_clear_fill {insts} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set site 460
     set bin [expr {20 * $dbu}]
-    set bins [dict create]
+    set limit [expr {$::env(ECO_BIN_SHARE) * $bin * $bin}]
+
+    # Runs of adjacent fillers by row
+    set rows [dict create]
     foreach inst [$block getInsts] {
         if {[eco_is_fill $inst]} {
             set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" \
-                [list [$inst getName] $x $y [expr {[$box getDX] * [$box getDY]}]]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getOrient] [$box getDY]]
         }
     }
+    set bins [dict create]
+    set runs [dict create]
+    set run_count 0
+    dict for {y fillers} $rows {
+        set run {}
+        foreach filler [lsort -integer -index 0 $fillers] {
+            if {[llength $run] && [lindex $run end 1] != [lindex $filler 0]} {
+                dict set runs [incr run_count] [list $y $run]
+                dict lappend bins "[expr {[lindex $run 0 0] / $bin}],[expr {$y / $bin}]" $run_count
+                set run {}
+            }
+            lappend run $filler
+        }
+        if {[llength $run]} {
+            dict set runs [incr run_count] [list $y $run]
+            dict lappend bins "[expr {[lindex $run 0 0] / $bin}],[expr {$y / $bin}]" $run_count
+        }
+    }
+
     set removed 0
-    set gone [dict create]
     foreach inst $insts {
         set master [$inst getMaster]
-        set need [expr {$factor * ([$master getWidth] + 2 * 460) * [$master getHeight]}]
+        set need [expr {[$master getWidth] + 2 * $site}]
         lassign [eco_center $inst] px py
-        set near {}
-        set available 0
-        for {set ring 0} {$ring <= 20 && $available < 2 * $need} {incr ring} {
+        set best ""
+        set best_distance inf
+        for {set ring 0} {$ring <= 20 && $best eq ""} {incr ring} {
             for {set bx [expr {$px / $bin - $ring}]} {$bx <= $px / $bin + $ring} {incr bx} {
                 for {set by [expr {$py / $bin - $ring}]} {$by <= $py / $bin + $ring} {incr by} {
                     if {max(abs($bx - $px / $bin), abs($by - $py / $bin)) != $ring || ![dict exists $bins "$bx,$by"]} {
                         continue
                     }
-                    foreach entry [dict get $bins "$bx,$by"] {
-                        lassign $entry name x y area
-                        if {![dict exists $gone $name]} {
-                            lappend near [list [expr {abs($x - $px) + 2 * abs($y - $py)}] $name $area $x $y]
-                            set available [expr {$available + $area}]
+                    set used [expr {[info exists ::eco_bin_used($bx,$by)] ? $::eco_bin_used($bx,$by) : 0}]
+                    foreach id [dict get $bins "$bx,$by"] {
+                        if {![dict exists $runs $id]} {
+                            continue
+                        }
+                        lassign [dict get $runs $id] y run
+                        set height [lindex $run 0 4]
+                        if {[lindex $run end 1] - [lindex $run 0 0] < $need || $used + $need * $height > $limit} {
+                            continue
+                        }
+                        set x [expr {min(max($px - $need / 2, [lindex $run 0 0]), [lindex $run end 1] - $need)}]
+                        set distance [expr {abs($x + $need / 2 - $px) + abs($y + $height / 2 - $py)}]
+                        if {$distance < $best_distance} {
+                            set best [list $id "$bx,$by"]
+                            set best_distance $distance
                         }
                     }
                 }
             }
         }
-        set cleared 0
-        set cx 0.0
-        set cy 0.0
-        foreach entry [lsort -integer -index 0 $near] {
-            if {$cleared >= $need} {
+        if {$best eq ""} {
+            error "ECO: no run of fillers for [$inst getName] within 400 um"
+        }
+        lassign $best id key
+        lassign [dict get $runs $id] y run
+        dict unset runs $id
+
+        # The fewest adjacent fillers that hold the cell, nearest to it
+        set window {}
+        set window_distance inf
+        for {set first 0} {$first < [llength $run]} {incr first} {
+            set last $first
+            while {$last < [llength $run] && [lindex $run $last 1] - [lindex $run $first 0] < $need} {
+                incr last
+            }
+            if {$last == [llength $run]} {
                 break
             }
-            lassign $entry distance name area x y
-            odb::dbInst_destroy [$block findInst $name]
-            dict set gone $name 1
-            set cleared [expr {$cleared + $area}]
-            set cx [expr {$cx + $x * $area}]
-            set cy [expr {$cy + $y * $area}]
+            set distance [expr {abs(([lindex $run $first 0] + [lindex $run $last 1]) / 2 - $px)}]
+            if {$distance < $window_distance} {
+                set window [list $first $last]
+                set window_distance $distance
+            }
+        }
+        lassign $window first last
+        set x_low [lindex $run $first 0]
+        set x_high [lindex $run $last 1]
+        foreach filler [lrange $run $first $last] {
+            odb::dbInst_destroy [$block findInst [lindex $filler 2]]
             incr removed
         }
-        if {$cleared < $need} {
-            error "ECO: no room for [$inst getName] within 400 um"
+        set ::eco_bin_used($key) [expr {([info exists ::eco_bin_used($key)] ? $::eco_bin_used($key) : 0) \
+                                        + ($x_high - $x_low) * [lindex $run 0 4]}]
+        $inst setOrient [lindex $run $first 3]
+        $inst setLocation [expr {$x_low + (($x_high - $x_low - [$master getWidth]) / 2 / $site) * $site}] $y
+
+        # What is left of the run either side stays for later cells
+        foreach part [list [lrange $run 0 [expr {$first - 1}]] [lrange $run [expr {$last + 1}] end]] {
+            if {[llength $part]} {
+                dict set runs [incr run_count] [list $y $part]
+                dict lappend bins "[expr {[lindex $part 0 0] / $bin}],[expr {$y / $bin}]" $run_count
+            }
         }
-        $inst setLocation [expr {round($cx / $cleared) - [$master getWidth] / 2}] \
-            [expr {round($cy / $cleared) - [$master getHeight] / 2}]
     }
     set ::eco_fill_removed [expr {$::eco_fill_removed + $removed}]
-    puts "ECO: $removed filler cells removed to make room"
+    puts "ECO: $removed filler cells removed to make room for [llength $insts] cells"
 }
 
 # Legalization with every start cell locked. The new cells keep a site clear
@@ -448,7 +502,7 @@ proc eco_place_new {} {
     if {![llength $pending]} {
         return
     }
-    eco_clear_fill $pending 3.0
+    eco_clear_fill $pending
     eco_legalize
     foreach inst [eco_unplaced_new] {
         set ::eco_legal([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]

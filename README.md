@@ -93,12 +93,15 @@ The project needs the installed tools below, and builds from its own checkout wi
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 and for revision 1's patched copy, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make platform views` | run-time copies of the platform and SRAM views under build/ |
 | `make synth`, `make floorplan`, `make place` | one stage each; a stage is redone only when the content of its inputs changes |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree; global and detailed routing with antenna repair and fill cells; the incremental ECO on the routed database; finishing and GDS |
-| `make signoff` | rebuild to GDS, the full sign-off run and the project's own checks (scan shift, four-state, clock report, floorplan, hand-off views, RC correlation, stage margins) |
+| `make signoff` | release 1.1 and then revision 1, each rebuilt to GDS, signed off with its own configuration and put through the project's own checks (scan shift, four-state, clock report, floorplan, hand-off views, RC correlation, stage margins); `make signoff-base` and `make settle-min-signoff` run one each |
+| `make settle-min-copy`, `make settle-min-synth` | revision 1's patched copy of rtl/, tb/, model/ and tests/ in build/settle_min, and its synthesis, the equivalence reference |
+| `make settle-min-eco`, `make settle-min-final` | the settle floor ECO on release 1.1's final database, in the flow variant settle_min; finishing and GDS of the edited block |
+| `make settle-min-handoff` | hand-off views of the edited block in build/handoff_settle_min |
 | `make handoff` | hand-off views of the final database in build/handoff: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC, manifest, with their checks |
 | `make scan-shift`, `make fourstate` | scan shift simulation through every chain, four-state reset simulation |
 | `python3 scripts/clock_report.py DB [--spef SPEF] [--liberty LIB]` | insertion delay and skew over every clk_core flop and SRAM clock pin, at ss unless another Liberty is named |
@@ -112,6 +115,8 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `scripts/grt_max_wire_length.tcl`, `scripts/grt_hop_receivers.tcl` | experiment hooks of runs grt4b, grt4d and grt4e; the hop swap is now in the flow as flow/hooks/grt_hop_receivers.tcl |
 | `openroad -python -exit scripts/cluster_density.py DB` | density of the loop cluster and spread of the pool slots |
 | `openroad -python -exit scripts/layout_picture.py DB PNG` | the layout picture |
+| `ODB=... SPEF_SLOW=... SPEF_FAST=... OUT=... openroad -exit scripts/eco_region.tcl` | setup slack at blk_data and the read-data register, clock arrivals and leaves around timing_gen, nearest scan chains and free area, at ss and ff |
+| `openroad -python -exit scripts/eco_picture.py START FINAL PNG` | the region that an ECO changed, with its new cells and rerouted wires |
 
 ## Contents
 
@@ -122,7 +127,8 @@ The project needs the installed tools below, and builds from its own checkout wi
 | model/, tests/ | reference model, its tests, the case generator and generated cases, the four-state bench |
 | tb/ | the self-checking bench |
 | constraints/ | SDC by mode |
+| eco/ | revision 1 as an ECO: patches to the RTL and to the bench, model and cases, the ECO logic and scripts, its make stages |
 | flow/ | flow settings, platform set-up, SRAM views, layer RC, floorplan, power grid, hooks, route ECO, hand-off, stage margins |
 | scripts/ | project checks and triage |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configurations of release 1.1 and revision 1, and the specification's limits |
 | runs/ | table of runs and a record of each run that decided something |
