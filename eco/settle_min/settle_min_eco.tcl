@@ -320,6 +320,17 @@ proc repair_touched_nets {} {
 }
 set test_ports [get_ports {scan_en test_mode}]
 
+# The detailed router runs with the fillers taken out, as in release 1.1's
+# route ECO, and they go back after it so that later cells find their runs.
+# With the fillers in, runs sm1b to sm1d stalled at 9,000 to 15,000
+# violations in the first passes, where release 1.1's route ECO began at
+# 5,652 without them.
+proc eco_route {} {
+    remove_fillers
+    route_detailed
+    filler_placement $::env(FILL_CELLS)
+}
+
 for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repair_round} {
     if {$repair_round > 1} {
         set spef_stem 5_4_eco_round$repair_round
@@ -350,7 +361,7 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
     if {$repair_round == 1} {
         write_db $::env(OBJECTS_DIR)/5_4_eco_preroute.odb
     }
-    route_detailed
+    eco_route
 }
 
 # ----------------------------------------------------------------------------
@@ -386,7 +397,7 @@ while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     unwire_changed_nets $pins_before
     global_route -end_incremental
     join_supply_pins
-    route_detailed
+    eco_route
     set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
 }
 set antenna_nets [llength [lsort -unique [lmap violation $violations {lindex $violation 0}]]]
