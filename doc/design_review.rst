@@ -169,8 +169,9 @@ or run that covers it. Bench runs are named as the bench names them (test=NAME).
 ============
 
 The settle floor ECO (vsb_sched specification, section 9) was reviewed against the requirements, the plan and
-release 1.1 as built, by working cases through it. Its findings are listed below in the same form. Run sm1d is
-the ECO's run on release 1.1's database (runs/sm1_settle_min_eco.rst).
+release 1.1 as built, by working cases through it. Its findings are listed below in the same form. The bench
+runs named below pass on the patched RTL. The checks on the edited database that cover the layout rows are
+still to be run, because no run of the ECO has yet written that database (runs/sm1_settle_min_eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -187,34 +188,34 @@ the ECO's run on release 1.1's database (runs/sm1_settle_min_eco.rst).
        clock-pin slew at tt against 150 ps, since the ECO does not run the tree stage that splits gates.
      - Three gate copies of seven flops, each within the flow's 38 fF, on the tree tap of the blanker word's
        own gate, listed under the frozen table's except.
-     - sign-off clocks check and clock_report.py on run sm1d's database
+     - sign-off clocks check and clock_report.py on the edited database
    * - ECO-2
      - S
      - Copying the whole read-data cone from the fresh synthesis replaced the placed read-select tree between
        the table rows and dropped its repair buffers: 32 or more nets over the 0.5 ns slew limit.
      - New logic only in front of the changed D pins, mapped on its own; the fresh synthesis is the
        equivalence reference only.
-     - sign-off equiv against the resynthesized netlist, electrical check and the frozen figures of run sm1d
+     - sign-off equiv against the resynthesized netlist, electrical check and the frozen figures of the ECO's run
    * - ECO-3
      - S
      - field_wdata gains about 1 mm a bit (over 240 fF, an sdfxtp_1 allows 102.5 fF), with no repair.
      - Buffers beside the field registers, then repair in release 1.1's route ECO order: slew and capacitance,
        setup, hold, antenna rounds, fill.
-     - sign-off electrical and slack checks in both modes on run sm1d
+     - sign-off electrical and slack checks in both modes on the edited database
    * - ECO-4
      - S
      - Targets from the cones alone (a few hundred nets, no start cell touched) fail at once, because the route
        ECO unwires about 1,458 split-pin nets before each detailed route, and repair resizes start cells.
      - Targets derived before the run from the mapped logic and release 1.1's route ECO (flow notes,
        section 8.2); a resized start cell keeps its origin or its old master.
-     - sign-off frozen check and goals on run sm1d
+     - sign-off frozen check and goals on the edited database
    * - ECO-5
      - S
      - The scan splice joins flops on different clock branches; at ff an unbuffered Q-to-SCD step fails hold
        when the capture clock arrives more than about 0.14 ns after the launch.
      - Hold repair with the test controls free, and the new gates on the tap of the splice neighbours' own
        gate copies.
-     - shift-mode hold at ff in sign-off and scripts/scan_shift.sh through every chain on run sm1d
+     - shift-mode hold at ff in sign-off and scripts/scan_shift.sh through every chain on the edited database
    * - ECO-6
      - M
      - "With SETTLE_MIN = 0 every port behaves exactly as in release 1.1" is false: CONFIG reads 0x18, and the
@@ -226,7 +227,7 @@ the ECO's run on release 1.1's database (runs/sm1_settle_min_eco.rst).
      - The new clock gates' enable is in no register's data cone, so copying cones alone leaves the gate pins
        undriven.
      - The write enable is part of the mapped ECO logic.
-     - sign-off equiv on run sm1d; test=settle_floor (write and read-back of every bit)
+     - sign-off equiv on the edited database; test=settle_floor (write and read-back of every bit)
    * - ECO-8
      - M
      - "Every word after reg_ack carries the new floor" ignores a core reset alone, which clears SETTLE_MIN.

@@ -532,6 +532,9 @@ The steps are below, with the make target of each.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
+The stage has not yet run through: every run so far stopped in or before its first detailed route
+(runs/sm1_settle_min_eco.rst). Steps 6 and 7 have not run.
+
 8.2 Targets
 -----------
 
@@ -565,3 +568,8 @@ nets_rerouted  at most    about 360 nets that the change creates or whose pins c
                2,500      nets that release 1.1's route ECO unwired before each detailed route, with room
                           for later rounds, as release 1.1's ECO rerouted 2,041 nets in all
 ============== ========== ================================================================================
+
+The targets have not been measured: no run of the ECO has yet written an edited database. Every run so far
+left about 1,000 unchanged nets without wires after the incremental global route, beyond the changed and
+split-pin nets, which alone takes the reroute to about 2,650 nets against the bound of 2,500. Their cause is not
+found, and the bound stands as derived.

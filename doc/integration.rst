@@ -324,5 +324,5 @@ every blanker word after the write's reg_ack carries the new floor. With SETTLE_
 those of revision 0.
 
 The hand-off views of revision 1 are built by `make settle-min-handoff` in build/handoff_settle_min, with the
-same names and checks as release 1.1's. The figures of revision 1 are given in the README and in the run
-record of its release run.
+same names and checks as release 1.1's. Revision 1 is not yet built: the ECO's detailed route has not
+converged (README), so no view or figure of it is given here, and the sections above hold for release 1.1.

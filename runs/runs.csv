@@ -38,3 +38,8 @@ route4e,9514bb4,8,"ABC_AREA 1, -noabc, kit adder map",route ECO on route4's buil
 route4f,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off on route4's build with the ECO built again (closing slew pass; SIGNOFF PASS 29; every own check passed; skew 0.594 ns; 1678 diodes),0.039,0,0.094,0,0,54663,477654,route4_release11.rst
 release11,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (release 1.1: make signoff from a clean checkout; every stage built; every own check passed; stage margins held; 1678 diodes),0.039,0,0.094,0,0,54663,477654,release11.rst
 release11-host2,3664443,8,"ABC_AREA 1, -noabc, kit adder map",sign-off (release 1.1 rebuilt from a clean checkout on a second machine; every figure and runs/signoff.csv as release11; 5 h 3 min),0.039,0,0.094,0,0,54663,477654,release11.rst
+sm1a,823fc29 with later fixes of 7ab5bb4 to names and chain tracing,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 12.5 ns","settle floor ECO on release11-host2's database; stopped in repair (ripple compare: setup repair resized 177 cells, 100 start cells sized up)",,,,,,,,sm1_settle_min_eco.rst
+sm1b,7ab5bb4,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO; no setup or hold violation after repair; detailed route stopped after 3 passes at 9400 violations (supply pins of new cells not joined)",,,,,9400,,,sm1_settle_min_eco.rst
+sm1c,3e19da5,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO with supply pins joined; detailed route stopped in its first pass at 15249 violations (new cells packed beside timing_gen)",,,,,15249,,,sm1_settle_min_eco.rst
+sm1d,a772e8e,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO with cells in filler runs, 12% bin share, three gate copies; detailed route stopped in its first pass at 15341 violations",,,,,15341,,,sm1_settle_min_eco.rst
+sm1e,6800565,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO as sm1d with the fillers out during the detailed route; stopped in its first pass at 15211 violations",,,,,15211,,,sm1_settle_min_eco.rst

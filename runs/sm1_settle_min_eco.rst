@@ -77,3 +77,54 @@ were new, 107 had changed pins, and 1,142 were unchanged nets, 546 of them in th
 cells: the incremental global route had given them new routes. The run was stopped. Each 20 um square now gives
 up at most 8% of its area to new cells (ECO_BIN_SHARE), and the flops are shared among three gate copies by
 place once they are legalized, since they now spread further.
+
+Run sm1d placed each new cell into a run of adjacent fillers near it, with no 20 um square giving up more than
+12% of its area, so that no legalization moved a cell (a maximum displacement of 0.0 um). The flops spread over
+about 200 um and three gate copies took seven each. Repair again found no setup or hold violation, and 16 start
+cells were sized up by the net repair, of which 5 kept their origin and 11 took their old master back. The
+detailed route went as in sm1c, 6,447 violations at half of the first pass and 15,341 at nine tenths, so the
+packing was not the cause:
+
+::
+
+    ECO: 516 filler cells removed to make room for 309 cells
+    max displacement            0.0 u
+    ECO: u_csr/u_settle_gate.u_cell at 1920960 1162800 drives 7 flops
+    ECO: u_csr/u_settle_gate.u_cell_copy_1 at 1964660 1108400 drives 7 flops
+    ECO: u_csr/u_settle_gate.u_cell_copy_2 at 2072760 980560 drives 7 flops
+    ECO: 21 flops spliced into chain 4 between u_md_table/p1_rdata\[15\]$_DFFE_PP_ and u_timing/origin_accepted$_DFFE_PN0P_ at position 493
+    ECO: wires of 110 changed nets removed
+    ECO: wires of 1180 nets with pins across router regions removed
+    ECO: detailed route of 2639 nets without wires
+
+One difference from release 1.1's route ECO is left: that stage removes every filler before its first repair and
+places them again after its last detailed route, while sm1b to sm1d routed with all 317,387 fillers of the start
+database in place. Run sm1e takes the fillers out for each detailed route and puts them back after it.
+
+Run sm1e did so and went the same way again: 2,546 nets without wires before the route, 6,748 violations at half
+of the first pass and 15,211 at nine tenths. It was stopped. The fillers were not the cause, and the supply pins
+and the packing were not either (sm1c, sm1d).
+
+::
+
+    ECO: wires of 113 changed nets removed
+    ECO: wires of 1184 nets with pins across router regions removed
+    ECO: detailed route of 2546 nets without wires
+        Completing 50% with 6748 violations.
+        Completing 90% with 15211 violations.
+
+3 Open
+======
+
+No run has yet written an edited database, so the ECO's sign-off run, its frozen figures, the project's own
+checks on the edited block, the picture of the edited region and the before-and-after table against release11
+are not made. What the runs have shown, and what stays to be found, is below.
+
+- Placement and repair hold: the 238 mapped cells, 21 flops and three gate copies go into filler runs with no
+  start cell moved, and repair ends with no setup or hold violation at the estimate, after sizing up 11 to 21
+  start cells of which 5 to 9 keep their origin.
+- The first detailed route pass ends near 20,000 violations, most of them shorts on met1 and met2, against
+  5,652 in release 1.1's route ECO, and later passes barely lower it (sm1b: 11,538, 10,495, 9,400).
+- Before that route about 1,000 unchanged nets have lost their wires in the incremental global route, beyond
+  the 110 changed nets and the 1,180 split-pin nets, half of them in the 200 um square around the new cells.
+  With them the reroute comes to about 2,650 nets, over the target of 2,500 (flow notes, section 8.2).

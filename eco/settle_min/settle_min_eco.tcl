@@ -290,9 +290,7 @@ eco_chain_report $chains $::env(REPORTS_DIR)/scan_chains.rpt
 # setup in functional mode and hold with the test controls free, which
 # covers the new scan steps, then legalizes the new cells and routes the
 # changed nets. Cells made in the database have no supply nets until
-# global_connect, and the detailed router takes their rail pins for shorts
-# against the followpin rails: run sm1b stalled at 9,400 violations, 5,267
-# of them met1 shorts. Supply pins are joined before every detailed route. A start cell that repair resized keeps its origin or its old
+# global_connect, so supply pins are joined before every detailed route. A start cell that repair resized keeps its origin or its old
 # master (eco_settle_resized), since no start cell may move.
 proc estimate_under_extraction {spef_stem} {
     estimate_parasitics -placement
@@ -322,9 +320,7 @@ set test_ports [get_ports {scan_en test_mode}]
 
 # The detailed router runs with the fillers taken out, as in release 1.1's
 # route ECO, and they go back after it so that later cells find their runs.
-# With the fillers in, runs sm1b to sm1d stalled at 9,000 to 15,000
-# violations in the first passes, where release 1.1's route ECO began at
-# 5,652 without them.
+# Taking them out did not change the first pass (runs sm1d and sm1e).
 proc eco_route {} {
     remove_fillers
     route_detailed

@@ -245,8 +245,8 @@ proc eco_is_fill {inst} {
 # widens ring by ring of 20 um bins, up to 400 um, because a cell that sits
 # between its loads can fall on a macro. No bin gives up more than
 # ECO_BIN_SHARE of its area: the region beside timing_gen is at 77% without
-# fill, and run sm1c, which took the nearest fillers alone, put 48 new cells
-# in one 50 um square and stalled in detailed routing.
+# fill, and in run sm1c, which took the nearest fillers alone, 48 new cells
+# stood in one 50 um square.
 proc eco_clear_fill {insts} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

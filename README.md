@@ -16,7 +16,61 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 
 ## Status
 
-Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. `make signoff SIGNOFF_ARGS=--record` from a
+Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
+release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
+It is not made and not signed off: the ECO's detailed route has not converged on any run so far, so there is
+no edited database, and neither its sign-off run nor the project's own checks on it have been run.
+
+### Release 1.2: what has landed
+
+- Revision 1 in the specification (section 9) and the interface (sections 5, 7.1, 8 and 9): the register, the
+  revision in CONFIG bits 7:4, the exact edge from which words carry a new floor, and its resets. The design
+  review has rows ECO-1 to ECO-8; their covering runs on the edited database are still to be made. The
+  integration notes (section 10) say how software tells the revisions apart.
+- eco/settle_min/: the RTL patch (csr, timing_gen, vsb_sched) and the patch to the model, bench and cases, which
+  make applies to a copy in build/settle_min (rtl/ and tb/ stay as the lock has them). The patched bench was
+  written from the revised interface. Its twelve runs pass on the patched RTL, the ten of release 1.1 with only
+  the reads of CONFIG and 0x406 changed, and the sign-off command's function checks on the patched copy pass:
+  design, bench, coverage (lines 99.5%, branches 98.8%) and mutants (28 of 30, control 20 of 20), with the
+  workload at 3.0 cycles a shot. These figures come from `.ci/run` in a clean clone of commit 6800565, which
+  passed; continuous integration runs them beside release 1.1's.
+- The synthesis of the patched copy with release 1.1's settings (`make settle-min-synth`), the equivalence
+  reference. A sign-off equivalence run of release 1.1's layout against it proved every register of the
+  unchanged units and left only the 63 registers that the change adds or feeds (doc/flow.rst, section 8.1).
+- The ECO stage (`make settle-min-eco`, eco/settle_min/settle_min_eco.tcl), its sign-off configuration
+  signoff/vsb_sched_settle_min.toml with the [frozen] table on release 1.1's final database, and the targets
+  of its frozen figures, derived in doc/flow.rst, section 8.2. The reading of release 1.1 around timing_gen
+  before the patch is runs/settle_min_before.txt, and the ECO's runs are recorded in runs/sm1_settle_min_eco.rst.
+
+- A fix to the Makefile of release 1.1: the stage stamps now follow the base results alone. A hand-off of
+  another results folder given by RESULTS on the command line, as the Use table allows, made make forget every
+  stage's stamp, and the next make started release 1.1's flow again from the floorplan; a dry run of the ECO's
+  hand-off did so here. No stage's inputs or results change.
+
+### Release 1.2: what is open
+
+- The ECO's detailed route. Runs sm1b to sm1e placed the 238 cells of the mapped logic, the 21 flops, three
+  gate copies and their repair buffers with every start cell locked, with no setup or hold violation after
+  repair, and their detailed routes stood at 9,000 to 20,000 violations after one to three passes, where
+  release 1.1's route ECO began at 5,652 and was clean after ten. Joining the new cells' supply pins before the
+  route (sm1c), spreading the new cells (sm1d) and routing without fillers (sm1e) did not change the first
+  pass; the cause is not found (runs/sm1_settle_min_eco.rst).
+- Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
+  targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
+  hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of both
+  configurations from a clean checkout, `--release` on both, and the tag v1.2.
+- nets_rerouted: every run so far left about 1,000 unchanged nets without wires after the incremental global
+  route, beyond the changed and split-pin nets, so the run reroutes about 2,650 nets against the target of
+  2,500; the cause is not found.
+- Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
+  (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
+  them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
+  release 1.1's logic (an SRAM wrapper's pending flag, the SHOTS clock gate, reset_sync's test_mode path,
+  loop_idle's refill term, seg_loader's pending), for which no test was written.
+
+### Release 1.1
+
+Release 1.1 is tag v1.1 on commit 3664443. `make signoff SIGNOFF_ARGS=--record` from a
 clean checkout of 3664443, with an empty build folder and every stage built from the committed files, gave
 SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable), and every
 project check that it runs passed on its final database: scan shift, four-state, clock report, floorplan, hand-off views and
@@ -59,7 +113,7 @@ found on route4's build (runs/route4_release11.rst): antenna buffering and sizin
 across every router region edge are unwired before each detailed route (the cause of DRT-1231 in runs route4
 and route4d), and a closing slew pass after the antenna rounds.
 
-Open: nothing of the release. The weaknesses below are listed, not fixed.
+Open: nothing of release 1.1. The weaknesses below are listed, not fixed.
 
 Known weaknesses, listed rather than fixed:
 
