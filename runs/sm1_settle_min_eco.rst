@@ -113,6 +113,30 @@ and the packing were not either (sm1c, sm1d).
         Completing 50% with 6748 violations.
         Completing 90% with 15211 violations.
 
+One pass of the detailed router on sm1e's database before its route, sorted by source and place with
+scripts/eco_route_probe.tcl (runs/sm1e_route_probe.txt), ended at 10,588 violations. 9,525 of them lie in the
+100 um wide column at x = 1900 to 2000 um, y = 800 to 1100 um, between the blanker word registers and the west
+edge of u_md_table (x = 1997 um), where the blanker link nets leave for the corridor to the east pins. 4,339 are
+between a new net and an unchanged one and 4,718 between two unchanged nets, so the new routes crowd a column
+that was full already, and the router does not clear it:
+
+::
+
+    violations after one pass: 10588
+      Short met1                                 5786
+      Short met2                                 2632
+      old_net+old_net                            4718
+      new_net+old_net                            4339
+      new_net+new_net                            1181
+      1900,900                                   6010
+      1900,800                                   2471
+      1900,1000                                  1044
+
+The next attempt should keep the compare, its inputs and outputs and the flops out of that column: the compare
+can sit west of it, beside the queue head's mux in timing_gen, with only the 21 select outputs crossing to the
+blanker word registers, and the bin share can be read against the routing demand of the region rather than its
+cell area alone.
+
 3 Open
 ======
 
@@ -124,7 +148,8 @@ are not made. What the runs have shown, and what stays to be found, is below.
   start cell moved, and repair ends with no setup or hold violation at the estimate, after sizing up 11 to 21
   start cells of which 5 to 9 keep their origin.
 - The first detailed route pass ends near 20,000 violations, most of them shorts on met1 and met2, against
-  5,652 in release 1.1's route ECO, and later passes barely lower it (sm1b: 11,538, 10,495, 9,400).
+  5,652 in release 1.1's route ECO, and later passes barely lower it (sm1b: 11,538, 10,495, 9,400). Nine tenths
+  of them lie in one 100 um column beside u_md_table's west edge, where the new routes meet the blanker link's.
 - Before that route about 1,000 unchanged nets have lost their wires in the incremental global route, beyond
   the 110 changed nets and the 1,180 split-pin nets, half of them in the 200 um square around the new cells.
   With them the reroute comes to about 2,650 nets, over the target of 2,500 (flow notes, section 8.2).

@@ -54,7 +54,10 @@ no edited database, and neither its sign-off run nor the project's own checks on
   repair, and their detailed routes stood at 9,000 to 20,000 violations after one to three passes, where
   release 1.1's route ECO began at 5,652 and was clean after ten. Joining the new cells' supply pins before the
   route (sm1c), spreading the new cells (sm1d) and routing without fillers (sm1e) did not change the first
-  pass; the cause is not found (runs/sm1_settle_min_eco.rst).
+  pass. A probe of one pass on sm1e's database put 9,525 of its 10,588 violations in the 100 um column between
+  the blanker word registers and u_md_table's west edge (x = 1900 to 2000 um), where the new routes meet the
+  blanker link's, so the next attempt keeps the compare and the flops out of that column
+  (runs/sm1_settle_min_eco.rst, runs/sm1e_route_probe.txt).
 - Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
   targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
   hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of both
