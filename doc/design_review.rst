@@ -198,9 +198,10 @@ still to be run, because no run of the ECO has yet written that database (runs/s
      - sign-off equiv against the resynthesized netlist, electrical check and the frozen figures of the ECO's run
    * - ECO-3
      - S
-     - field_wdata gains about 1 mm a bit (over 240 fF, an sdfxtp_1 allows 102.5 fF), with no repair.
-     - Buffers beside the field registers, then repair in release 1.1's route ECO order: slew and capacitance,
-       setup, hold, antenna rounds, fill.
+     - SETTLE_MIN crosses the block from the register port to timing_gen, about 1.2 mm a bit (over 240 fF, an
+       sdfrtp_1 allows 115.4 fF at ss), with no repair.
+     - The flops beside the field registers, a buffer a bit before the compare, then repair in release 1.1's
+       route ECO order: slew and capacitance, setup, hold, antenna rounds, fill.
      - sign-off electrical and slack checks in both modes on the edited database
    * - ECO-4
      - S
@@ -229,7 +230,11 @@ still to be run, because no run of the ECO has yet written that database (runs/s
      - The write enable is part of the mapped ECO logic.
      - sign-off equiv on the edited database; test=settle_floor (write and read-back of every bit)
    * - ECO-8
-     - M
-     - "Every word after reg_ack carries the new floor" ignores a core reset alone, which clears SETTLE_MIN.
-     - "until the next core reset".
-     - test=floor_writes (core resets alone mid-traffic after a write, a read in the first cycle after)
+     - S
+     - A core reset that clears SETTLE_MIN lets a CONTROL.enable write that the reset cut, or that waited in it,
+       be performed with the floor at 0, so words leave below the floor until the driver writes it again after
+       reg_ack, which the driver cannot prevent.
+     - SETTLE_MIN is kept by either reset alone and cleared only while both are asserted, through a reset
+       synchronizer of its own on clk_core.
+     - test=floor_writes (enables cut by, waiting in and acknowledged before eleven core resets alone, both
+       resets and a register-port reset alone, every word against the floor written last)

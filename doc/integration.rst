@@ -128,9 +128,11 @@ The blanker receiver must follow these rules.
 -----------------------------------
 
 The command is a valid/ready stream, and mdc_valid stays high with mdc_data stable until the command is
-accepted. The command of subfield s is offered only after the last blanker word of subfield s-1 has been sent.
-The receiver must apply an accepted origin only when the blanker driver reaches the word flagged as the first of
-its subfield (bit 46), because up to eight words of s-1 can still wait in the blanker receiver's buffer.
+accepted. The command of subfield s is offered no earlier than the cycle after the last blanker word of s-1, and
+the first blanker word of s is presented on a clk_core edge after the one that accepts the command of s. The
+receiver must apply an accepted origin only when the blanker driver reaches the word flagged as the first of its
+subfield (bit 46). Up to eight words of earlier subfields can still wait in the blanker receiver's buffer, so the
+receiver must hold up to nine accepted origins that are not yet applied, or hold mdc_ready low until it has room.
 
 4.4 Shared reset
 ----------------
@@ -150,13 +152,13 @@ minimum lengths and what each reset alone does at the ports are given below.
 ========== =============================== ================================================================
 Reset      Minimum length                  Alone, at the ports
 ========== =============================== ================================================================
-rst_core_n 145 ns (3 clk_reg periods and   shot_ready, mdc_valid and blk_valid are low from the assertion
-           2 clk_core periods)             until the cycle after the synchronized release. Words in the
-                                           window and pool are lost, and the links restart with eight
-                                           credits. SRAM contents are kept. A register access in flight
-                                           either completes before the reset or is performed once more
-                                           after it, and an access that waits while the core is in reset
-                                           is performed once the core leaves it.
+rst_core_n 145 ns (3 clk_reg periods and   shot_ready, mdc_valid and blk_valid are low from the assertion,
+           2 clk_core periods)             and rise no earlier than the third clk_core rising edge after
+                                           the release. Words in the window and pool are lost, and the
+                                           links restart with eight credits. SRAM contents are kept. A
+                                           register access in flight either completes before the reset or
+                                           is performed once more after it, and an access that waits while
+                                           the core is in reset is performed once the core leaves it.
 rst_reg_n  160 ns (4 clk_reg periods)      reg_ack is low while rst_reg_n is active. An access in flight is
                                            performed at most once, with the fields as held, and is not
                                            acknowledged, so the master repeats it. An access presented in
@@ -309,18 +311,22 @@ on release 1.1's routed database. The ports, pins, outline, supply pins, obstruc
 release 1.1, so the chip's floorplan, grid and pin connections do not change between the two. The register is
 given below.
 
-========= =========== ====== ============================================================================
+========= =========== ====== ==============================================================================
 Address   Name        Access Content
-========= =========== ====== ============================================================================
+========= =========== ====== ==============================================================================
 0x405     CONFIG      ro     bits 3:0 LOOKAHEAD (8), bits 7:4 revision: 0 in releases 1.0 and 1.1, 1 in 1.2
-0x406     SETTLE_MIN  rw     bits 20:0 settle floor in ticks, reset 0 by rst_core_n, kept by rst_reg_n
-========= =========== ====== ============================================================================
+0x406     SETTLE_MIN  rw     bits 20:0 settle floor in ticks, 0 after both resets together, kept by either
+                             reset alone
+========= =========== ====== ==============================================================================
 
 Software tells the revisions apart by CONFIG bits 7:4, read after reset. CONFIG reads 0x08 on revision 0 and
 0x18 on revision 1. On revision 0 a write to 0x406 is ignored and 0x406 reads 0, so a driver that writes
-SETTLE_MIN and reads it back also finds the revision, but CONFIG is the one to rely on. SETTLE_MIN is cleared by
-every core reset, so the driver writes it again after each one. It can be written with traffic running, and
-every blanker word after the write's reg_ack carries the new floor. With SETTLE_MIN at 0 the blanker words are
+SETTLE_MIN and reads it back also finds the revision, but CONFIG is the one to rely on. SETTLE_MIN keeps its value
+through a core reset alone and through a register-port reset alone, and is cleared only when both resets are
+asserted together for at least 160 ns, as at power-up. So the driver writes it once after power-up, and again
+after any reset of both, before it sets CONTROL.enable, and a core reset never lets a word leave below the floor
+written last. It can be written with traffic running, and every blanker word after the write's reg_ack carries
+the new floor. With SETTLE_MIN at 0 the blanker words are
 those of revision 0.
 
 The hand-off views of revision 1 are built by `make settle-min-handoff` in build/handoff_settle_min, with the

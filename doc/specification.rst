@@ -350,9 +350,14 @@ The cost that orders the issue is unchanged, so the issue order, the main-deflec
 index are those of release 1.1. The register, its timing against traffic and its resets are given in the
 document vsb_sched interface, sections 7.1, 8 and 9.
 
-The change adds the 21 SETTLE_MIN flops with their write enable and clock gate in csr, the read-back of 0x406
-and the revision bit in the read-data cone, and a compare and select of the queue head's settle time against
-SETTLE_MIN in front of blk_data[20:0] in timing_gen. SETTLE_MIN is written in clk_core through the existing
+SETTLE_MIN is kept through a core reset alone and through a register-port reset alone, and is cleared only
+when both resets are asserted together, as at power-up, so that no reset lets a blanker word leave below the
+floor that software wrote last.
+
+The change adds the 21 SETTLE_MIN flops with their write enable and clock gate in csr, a reset synchronizer on
+clk_core for them whose input is asserted only while both resets are, the read-back of 0x406 and the revision
+bit in the read-data cone, and a compare and select of the queue head's settle time against SETTLE_MIN in front
+of blk_data[20:0] in timing_gen. SETTLE_MIN is written in clk_core through the existing
 register handshake, so no clock crossing is added. The frozen RTL stays in rtl/, and the change is a patch in
 eco/settle_min/ that the build applies to a copy.
 

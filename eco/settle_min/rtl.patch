@@ -1,7 +1,15 @@
 diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
-@@ -38,7 +38,9 @@
+@@ -8,6 +8,7 @@
+ ) (
+   input  logic              clk,
+   input  logic              rst_n,
++  input  logic              floor_rst_n,
+   input  logic              scan_en,
+ 
+   input  logic              req_level,
+@@ -38,7 +39,9 @@
    input  logic              error_stray_shot,
    input  logic              error_empty_subfield,
    input  logic              word_sent,
@@ -12,7 +20,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
  );
  
    localparam logic [11:0] ADDR_CONTROL   = 12'h400;
-@@ -47,6 +49,8 @@
+@@ -47,6 +50,8 @@
    localparam logic [11:0] ADDR_SHOTS     = 12'h403;
    localparam logic [11:0] ADDR_SUBFIELDS = 12'h404;
    localparam logic [11:0] ADDR_CONFIG    = 12'h405;
@@ -21,7 +29,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
  
    logic        req_sync;
    logic        start;
-@@ -70,6 +74,8 @@
+@@ -70,6 +75,8 @@
    logic        read_clk;
    logic        shots_clk;
    logic        subfields_clk;
@@ -30,7 +38,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
  
    // --------------------------------------------------------------------------
    // Request handshake
-@@ -173,6 +179,27 @@
+@@ -173,6 +180,29 @@
    end
  
    // --------------------------------------------------------------------------
@@ -46,8 +54,10 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 +    .gated_clk   (settle_clk)
 +  );
 +
-+  always_ff @(posedge settle_clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  // SETTLE_MIN is cleared only while both resets are asserted, so that a
++  // core reset alone keeps the floor that software wrote.
++  always_ff @(posedge settle_clk or negedge floor_rst_n) begin
++    if (!floor_rst_n) begin
 +      settle_min <= '0;
 +    end else begin
 +      settle_min <= field_wdata[20:0];
@@ -58,7 +68,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    // Counters
    // --------------------------------------------------------------------------
  
-@@ -222,7 +249,8 @@
+@@ -222,7 +252,8 @@
          ADDR_ERROR:     read_value = {28'd0, error};
          ADDR_SHOTS:     read_value = shots;
          ADDR_SUBFIELDS: read_value = subfields;
@@ -110,7 +120,16 @@ diff -ruN a/rtl/timing_gen.sv b/rtl/timing_gen.sv
 diff -ruN a/rtl/vsb_sched.sv b/rtl/vsb_sched.sv
 --- a/rtl/vsb_sched.sv
 +++ b/rtl/vsb_sched.sv
-@@ -98,6 +98,7 @@
+@@ -39,6 +39,8 @@
+   // Resets
+   logic              core_rst_n;
+   logic              reg_rst_n;
++  logic              floor_rst_in_n;
++  logic              floor_rst_n;
+ 
+   // Intake and window
+   logic [1:0]        win_wr_en;
+@@ -98,6 +100,7 @@
    logic              md_idle;
    logic              tg_idle;
    logic [3:0]        credits;
@@ -118,7 +137,25 @@ diff -ruN a/rtl/vsb_sched.sv b/rtl/vsb_sched.sv
  
    // Registers
    logic              enable;
-@@ -262,7 +263,8 @@
+@@ -131,6 +134,17 @@
+     .rst_out_n (reg_rst_n)
+   );
+ 
++  // SETTLE_MIN's reset is asserted only while both resets are, as at
++  // power-up, and is released on clk_core.
++  assign floor_rst_in_n = rst_core_n | rst_reg_n;
++
++  reset_sync u_floor_reset (
++    .clk       (clk_core),
++    .rst_in_n  (floor_rst_in_n),
++    .test_mode (test_mode),
++    .rst_out_n (floor_rst_n)
++  );
++
+   // Chains are stitched after synthesis
+   assign scan_out = 8'd0;
+ 
+@@ -262,7 +276,8 @@
      .blk_data      (blk_data),
      .blk_credit    (blk_credit),
      .credits       (credits),
@@ -128,7 +165,15 @@ diff -ruN a/rtl/vsb_sched.sv b/rtl/vsb_sched.sv
    );
  
    // ==========================================================================
-@@ -368,7 +370,8 @@
+@@ -342,6 +357,7 @@
+   csr #(.LOOKAHEAD(LOOKAHEAD)) u_csr (
+     .clk                  (clk_core),
+     .rst_n                (core_rst_n),
++    .floor_rst_n          (floor_rst_n),
+     .scan_en              (scan_en),
+     .req_level            (req_level),
+     .field_write          (field_write),
+@@ -368,7 +384,8 @@
      .error_stray_shot     (error_stray_shot),
      .error_empty_subfield (error_empty_subfield),
      .word_sent            (blk_valid),
