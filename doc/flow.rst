@@ -501,34 +501,50 @@ The steps are below, with the make target of each.
    Its netlist is files.synth of the ECO's sign-off configuration, the reference for equivalence, and no cone of
    it is copied into the layout. Any change of the RTL renumbers Yosys's names, so the unchanged units come out
    mapped differently from release 1.1 (the eight lanes have 3,374 to 3,420 cells against 3,278 to 3,396).
-   The sign-off command's equivalence check was run once with release 1.1's layout against this netlist: it
-   proved every register of the unchanged units and left only the 42 blk_data and read_data registers that
-   the change feeds and the 21 new ones.
+   The sign-off command's equivalence check was run once with release 1.1's layout against the netlist of the
+   first version of the patch: it proved every register of the unchanged units and left only the 42 blk_data
+   and read_data registers that the change feeds and the 21 new ones.
 3. settle-min-eco: eco/settle_min/settle_min_eco.tcl on a copy of release 1.1's 6_final.odb. The new logic in
-   front of the changed D pins is written as its own module (eco/settle_min/settle_min_logic.sv) and mapped by
+   front of the changed D pins is written as two modules (eco/settle_min/settle_min_logic.sv), each mapped by
    Yosys with the sign-off corner's Liberty, the platform's don't-use list and the flow's own ABC script
-   (logic_synth.tcl): the write decode of 0x406, the compare and select of the queue head's settle time
-   against SETTLE_MIN, and the read-back bits. The compare is mapped for 2 ns, since the queue head's path into
-   blk_data has 3.0 ns of slack at ss on release 1.1 (runs/settle_min_before.txt); mapped for the period, it
-   came out as a ripple compare of 5.6 ns. The ECO reads the mapped netlist and creates its 238 cells on the
-   existing nets: the request field registers, start and access_addr through a buffer beside each driver, and
-   the nets on the D pins of blk_data[20:0] and read_data[20:0]. It creates the 21 scan flops with the names that
-   synthesis gives them, and three gate copies on the clk_core tree tap of the nearest copy of the blanker
-   word's own clock gate, each with seven flops, taken by x once the flops are placed. A leaf buffer's net would put the new flops 0.44 to 0.56 ns after that leaf's other
-   sinks at ss, past the end of the arrival window, while the tap gives them the blanker word registers'
-   arrival. The ECO splices the flops into the chain link whose two ends lie nearest, and writes the chain
-   report again from a trace of every chain.
-4. Placement: each new cell goes to the mean of the cells it shares nets with, filler cells nearest to it are
-   removed until there is three times its area free around it, with no 20 um square giving up more than 8% of
-   its area (ECO_BIN_SHARE), and legalization runs with every start cell locked. A legalization that would
-   move a start cell stops the stage. The region beside timing_gen is at 77.5% without fill, and without the
-   share the new cells were packed up to 48 in one 50 um square, where the detailed route stalled (run sm1c).
-5. Repair rounds, in release 1.1's route ECO order: slew and capacitance net by net on the nets the ECO touched,
-   setup in func mode, hold with the test controls free (which covers the new scan steps), then legalization,
-   unwiring of the changed nets and of the split-pin nets, supply pins joined, and a detailed route. Cells
-   made in the database have no supply nets until global_connect. A start cell that repair sized
-   up keeps its origin where the sites it needs hold only fillers, and takes its old master back otherwise.
-6. Antenna rounds: a diode beside each pin over the ratio, and a detailed route.
+   (logic_synth.tcl). settle_min_access holds the write decode of 0x406 and the read-back bits (68 cells), and
+   settle_min_compare the compare and select of the queue head's settle time against SETTLE_MIN (204 cells).
+   The compare is mapped for 2 ns, since the queue head's path into blk_data has 3.0 ns of slack at ss on
+   release 1.1 (runs/settle_min_before.txt); mapped for the period, it came out as a ripple compare of 5.6 ns.
+   The ECO creates the mapped cells on the existing nets: the request field registers, start, access_addr, the
+   raw resets and test_mode through a buffer beside each driver, and the nets on the D pins of blk_data[20:0]
+   and read_data[20:0]. It creates the 21 scan flops and the two stages of SETTLE_MIN's reset synchronizer
+   with the names that synthesis gives them, with the synchronizer's OR, bypass mux and tie cell.
+4. Placement: the flops, the synchronizer and settle_min_access go beside the register port's field registers
+   and the read-data register at the south edge, so that only the 21 SETTLE_MIN nets cross the block. With
+   everything beside timing_gen (runs sm1b to sm1e), 43 nets of about 1 mm and the write enable came up the
+   column west of u_md_table, and nine tenths of the detailed router's violations lay in that column. The
+   blanker word registers and the 21 drivers of the queue head's settle time stand in that column, where cells
+   fill 80 to 90% of the rows, so settle_min_compare goes 150 um north of the registers and 30 um west of their
+   centre, into rows beside u_md_table that are more than 80% fill (runs/sm2_region_density.txt), with a
+   buffer for each SETTLE_MIN bit there. The compare keeps the arrangement that the spread gives it and
+   is moved as a whole to that point. Three gate copies hang on the clk_core tree tap of the nearest copy of the read-data
+   register's own clock gate, each with seven flops, taken by x once the flops are placed, so the new flops
+   arrive as the read-data register's do (3.001 to 3.020 ns at ss on release 1.1). A leaf buffer's net would
+   put them 0.44 to 0.56 ns after that leaf's other sinks at ss, past the end of the arrival window. The
+   synchronizer's stages take the clock leaf of the nearest ungated scan flop. The ECO splices the flops into
+   the chain link whose two ends lie nearest, the synchronizer's first stage just ahead of its second, and
+   writes the chain report again from a trace of every chain. Each mapped cell goes to the mean of the cells it
+   shares nets with, and each new cell then takes a run of adjacent fillers near it, with no 20 um square
+   giving up more than 12% of its area (ECO_BIN_SHARE). Legalization runs with every start cell locked, and a
+   legalization that would move a start cell stops the stage.
+5. Repair and routing run in a second session (eco/settle_min/settle_min_route.tcl) on the edited database,
+   which the first session writes with the changed nets unwired. The editing session's timing does not follow
+   every connection that its edits make through the database: run sm2a found no violation there before the
+   route, and a new session on its routed database read -5.2 ns at blk_data. Repair rounds follow release
+   1.1's route ECO order: slew and capacitance net by net on the nets the ECO touched, and after the first
+   route on every net over the slew limit, since split-pin nets come back on new routes; setup in func mode;
+   hold with the test controls free (which covers the new scan steps); then legalization, unwiring of the
+   changed nets and of the split-pin nets, supply pins joined, and a detailed route. A start cell that repair
+   sized up keeps its origin where the sites it needs hold only fillers, and takes its old master back
+   otherwise. Cells made in the database have no supply nets until global_connect.
+6. Antenna rounds: a diode beside each pin over the ratio, placed from the pin's own box (an SRAM pin lies far
+   from the macro's centre), and a detailed route.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
@@ -539,32 +555,31 @@ The stage has not yet run through: every run so far stopped in or before its fir
 -----------
 
 The targets of the frozen check were derived before the ECO's first complete run from the mapped ECO logic and
-from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 238
-cells (Yosys's count of settle_min_logic.sv), to which come the 21 flops and the three gate copies, 262 cells
-in all, and 47 buffers beside the drivers of the request fields, start and access_addr.
-The write data comes from the register port's field registers at the south edge (about y = 45 um) to the flops
-beside timing_gen (about y = 960 um), and SETTLE_MIN goes back south to the read-data register, so 42
-nets of about 1 mm are added, and the write enable crosses the same way. Two repair buffers a millimetre are
-allowed on each of these 43 nets, the 21 buffers beside the field data registers among them, and ten hold
-buffers on the scan splice and the shift paths. Release 1.1's
-final database has 1,678 diodes on 414 nets, about four a repaired net, and four diodes are allowed on each of
-the 43 long nets. Filler cells that the ECO removes to make room and places again are not counted here, and
-neither are the filler cells of the finishing steps.
+from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 272
+cells (Yosys's counts of settle_min_access and settle_min_compare), to which come the 21 flops, the three gate
+copies, the synchronizer's two stages, OR, mux and tie cell and the 21 buffers before the compare, 322 cells in
+all, and 50 buffers beside the drivers of the request fields, start, access_addr, the two raw resets and
+test_mode. The 21 SETTLE_MIN nets run from the south edge (about y = 45 um) to the compare north of the
+blanker word registers (about y = 1,200 um), about 1.3 mm each, and the raw resets and test_mode may cross as
+far, so 24 long nets are counted. Three repair buffers are allowed on each of them and ten hold buffers on the scan splice and the shift
+paths. Release 1.1's final database has 1,678 diodes on 414 nets, about four a repaired net, and four diodes are
+allowed on each long net. Filler cells that the ECO removes to make room and places again are not counted here,
+and neither are the filler cells of the finishing steps.
 
 The targets are given below.
 
 ============== ========== ================================================================================
 Figure         Bound      Derivation
 ============== ========== ================================================================================
-cells_added    at most    262 cells of the change, 26 buffers at the decode and read-select inputs, 86
-               556        repair buffers on the 43 long nets, 10 hold buffers and 172 diodes
+cells_added    at most    322 cells of the change, 50 buffers beside the drivers, 72 repair buffers on the
+               550        24 long nets, 10 hold buffers and 96 diodes
 cells_removed  0          repair keeps start cells, and only filler cells are removed
-cells_resized  at most 67 one size step for each start cell that drives a net the change loads: 21 field
-                          data, 12 field address, 1 field write and 1 start, 12 access_addr and 20 of the
-                          21 queue-head nets, whose loads grow. The buffers beside the drivers leave most
-                          of them unchanged
+cells_resized  at most 70 one size step for each start cell that drives a net the change loads: 21 field
+                          data, 12 field address, 1 field write and 1 start, 12 access_addr, the two raw
+                          resets, test_mode and 20 of the 21 queue-head nets, whose loads grow. The buffers
+                          beside the drivers leave most of them unchanged
 cells_moved    0          every legalization runs with the start cells locked
-nets_rerouted  at most    about 360 nets that the change creates or whose pins change, and 1,458 split-pin
+nets_rerouted  at most    about 430 nets that the change creates or whose pins change, and 1,458 split-pin
                2,500      nets that release 1.1's route ECO unwired before each detailed route, with room
                           for later rounds, as release 1.1's ECO rerouted 2,041 nets in all
 ============== ========== ================================================================================

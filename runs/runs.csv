@@ -43,3 +43,9 @@ sm1b,7ab5bb4,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","s
 sm1c,3e19da5,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO with supply pins joined; detailed route stopped in its first pass at 15249 violations (new cells packed beside timing_gen)",,,,,15249,,,sm1_settle_min_eco.rst
 sm1d,a772e8e,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO with cells in filler runs, 12% bin share, three gate copies; detailed route stopped in its first pass at 15341 violations",,,,,15341,,,sm1_settle_min_eco.rst
 sm1e,6800565,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic mapped for 2 ns","settle floor ECO as sm1d with the fillers out during the detailed route; stopped in its first pass at 15211 violations",,,,,15211,,,sm1_settle_min_eco.rst
+sm2a,2139a58 with the split ECO logic (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, access logic and flops at the south edge, compare 150 um north of blk_data; route clean after 10 passes (first 5147); after-route extraction -4.173 ns with 255 slew pins; stopped by a double free in eco_settle_resized",-4.173,-76.163,0.437,,0,,,sm2_settle_min_eco.rst
+sm2b,2139a58 as sm2a with queue-head taps (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2a, compare 120 um north; route clean after 12 passes (first 5111); after-route extraction -5.179 ns at blk_data[3] (compare spread over 160 um); stopped, no fillers for a rebuffer",-5.179,-85.271,0.439,,0,,,sm2_settle_min_eco.rst
+sm2c,2139a58 as sm2b with repair in a second session (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compare drawn in to 0.3 about a point 100 um north; routes clean; after-route -0.594 ns, then -1.695 ns after round 2 (restored start cells); stopped in the first antenna round (diode placed from an SRAM's centre)",-1.695,-27.242,0.445,,0,,,sm2_settle_min_eco.rst
+sm2d,2139a58 as sm2c in a clone (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2c with the compare 60 um north and slew repair of every net; after-route -1.147 ns with 94 slew pins; stopped",-1.147,-12.569,0.442,,,,,sm2_settle_min_eco.rst
+sm2e,2139a58 as sm2c with start cells dont_touch during timing repair (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compare 100 um north; after-route -0.609 ns with 65 slew pins; stopped before setup repair (see sm2f)",-0.609,-2.156,0.452,,0,,,sm2_settle_min_eco.rst
+sm2f,2139a58 as sm2e in a clone (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2e, compare 60 um north; after-route -1.147 ns with 94 slew pins; setup repair stopped (ODB-0370 rebuffering in front of a dont_touch start cell)",-1.147,-12.569,0.442,,0,,,sm2_settle_min_eco.rst

@@ -21,19 +21,19 @@ gds   = "build/orfs/results/sky130hd/vsb_sched/settle_min/6_final.gds"
 
 # Release 1.1's final database is the start. Ports, pins, outline, every start
 # cell's place and the clock tree are kept. The exceptions are the cells that
-# the change adds to the clock tree: the 21 SETTLE_MIN flops, which are new
-# sinks, and the three copies of their clock gate, which are new tree cells on
-# an existing leaf.
+# the change adds to the clock tree: the 21 SETTLE_MIN flops and the two stages
+# of their reset synchronizer, which are new sinks, and the three copies of
+# the flops' clock gate, which are new tree cells on an existing tap.
 [frozen]
 start  = "build/orfs/results/sky130hd/vsb_sched/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr/settle_min*", "u_csr/u_settle_gate*"]
-reason = "u_csr/settle_min* are the 21 new SETTLE_MIN flops, new sinks of the clk_core tree; u_csr/u_settle_gate* are the three new copies of their clock gate, hung on an existing clk_core tree tap"
+except = ["u_csr/settle_min*", "u_csr/u_settle_gate*", "u_floor_reset.stage*"]
+reason = "u_csr/settle_min* are the 21 new SETTLE_MIN flops and u_floor_reset.stage* the two stages of their new reset synchronizer, new sinks of the clk_core tree; u_csr/u_settle_gate* are the three new copies of the flops' clock gate, hung on an existing clk_core tree tap"
 
 # Targets of the change, derived before its first run (flow notes, section 8.2)
 [[goal]]
 figure = "cells_added"
-max = 556
+max = 550
 
 [[goal]]
 figure = "cells_removed"
@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 67
+max = 70
 
 [[goal]]
 figure = "cells_moved"

@@ -13,7 +13,8 @@ foreach cell $::env(DONT_USE_CELLS) {
 
 read_liberty -lib $liberty
 read_verilog -sv $::env(ECO_LOGIC_SV)
-synth -top settle_min_logic -flatten
+set top $::env(ECO_LOGIC_TOP)
+synth -top $top -flatten
 # The flow's own ABC script, which maps for delay and then buffers and
 # sizes. The compare sits on the queue head's path into blk_data, which has
 # about 3 ns of slack at ss, so it is mapped for 2 ns rather than the period:
@@ -28,7 +29,7 @@ opt_clean -purge
 setundef -zero
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 stat -liberty $liberty
-select settle_min_logic
+select $top
 write_json -selected $::env(ECO_LOGIC_JSON)
 select -clear
 write_verilog -noattr $::env(ECO_LOGIC_V)

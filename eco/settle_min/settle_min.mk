@@ -63,12 +63,18 @@ ECO_SETTINGS = \
   ECO_LIBERTY=$(ECO_LIBERTY) \
   ECO_LOGIC_SV=$(ECO_DIR)/settle_min_logic.sv \
   ECO_FLOP=sky130_fd_sc_hd__sdfrtp_1 \
-  ECO_FLOP_OFFSET=30 \
+  ECO_COMPARE_WEST=30 \
+  ECO_COMPARE_NORTH=100 \
+  ECO_COMPARE_SCALE=0.3 \
+  ECO_COMPARE_SHARE=0.35 \
   ECO_GATE=sky130_fd_sc_hd__sdlclkp_4 \
   ECO_GATE_COPIES=3 \
   ECO_BIN_SHARE=0.12 \
   ECO_BUFFER=sky130_fd_sc_hd__buf_2 \
-  ECO_CLOCK_GATE='u_timing/u_output_gate.u_cell*' \
+  ECO_OR=sky130_fd_sc_hd__or2_1 \
+  ECO_MUX=sky130_fd_sc_hd__mux2_1 \
+  ECO_TIE=sky130_fd_sc_hd__conb_1 \
+  ECO_CLOCK_GATE='u_csr/u_read_gate.u_cell*' \
   ECO_DIODE=sky130_fd_sc_hd__diode_2
 
 ECO_STAGE_HASH = $(call text_hash,$(ECO_HASH_INPUTS) $(ECO_SETTINGS))
@@ -77,10 +83,11 @@ ECO_STAGE_HASH = $(call text_hash,$(ECO_HASH_INPUTS) $(ECO_SETTINGS))
 settle-min-eco: $(STAMPS)/settle_min_eco.$(ECO_STAGE_HASH)
 $(STAMPS)/settle_min_eco.$(ECO_STAGE_HASH): $(STAMPS)/final.$(FINAL_HASH)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_4_eco_edited.* $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/settle_min_eco.tcl RUN_LOG_NAME_STEM=5_4_settle_min_eco $(ECO_SETTINGS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/settle_min_route.tcl RUN_LOG_NAME_STEM=5_4_settle_min_route $(ECO_SETTINGS)
 	test -f $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/5_4_eco_start.sdc $(ECO_RESULTS)/5_route.sdc
 	mkdir -p $(STAMPS) && rm -f $(STAMPS)/settle_min_eco.* && touch $@

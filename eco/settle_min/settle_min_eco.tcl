@@ -7,8 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set flow_eco $::env(ECO_FLOW_DIR)
 source [file join $flow_eco route_eco_steps.tcl]
 source [file join $flow_eco slew_sizing.tcl]
-set eco_dir [file dirname [file normalize [info script]]]
-source [file join $eco_dir settle_min_steps.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_dir settle_min_steps.tcl]
 load_design 5_4_eco_start.odb 5_4_eco_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -29,8 +29,6 @@ array set ::eco_start {}
 foreach inst [$block getInsts] {
     set ::eco_start([$inst getName]) [$inst getLocation]
 }
-set start_masters [instance_masters]
-set start_count [array size ::eco_start]
 
 # ----------------------------------------------------------------------------
 # Figures before
@@ -71,17 +69,53 @@ set field_write [eco_pin_net [eco_inst "u_reg_port.field_write\$_DFF_P_"] Q]
 set access_gate [eco_inst "u_csr/u_access_gate.u_cell"]
 set start [eco_pin_net $access_gate GATE]
 
-# The flops go beside the blanker word registers, offset to the west, where
-# the compare sits between them.
+# Raw resets and test_mode, as the core reset synchronizer's bypass mux has
+# them
+set core_stage2 [eco_inst "u_core_reset.stage2\$_DFF_PN0_"]
+set reg_stage2 [eco_inst "u_reg_reset.stage2\$_DFF_PN0_"]
+set raw_core_reset [eco_pin_net [eco_inst "u_core_reset.stage1\$_DFF_PN0_"] RESET_B]
+set raw_reg_reset [eco_pin_net [eco_inst "u_reg_reset.stage1\$_DFF_PN0_"] RESET_B]
+set test_mode ""
+foreach iterm [[eco_pin_net $core_stage2 Q] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A0" && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+        set test_mode [eco_pin_net [$iterm getInst] S]
+    }
+}
+if {$test_mode eq ""} {
+    error "ECO: no test_mode mux after [$core_stage2 getName]"
+}
+
+# The flops, the write decode and the read-back go beside the register
+# port's field registers and the read-data register, so that only the 21
+# SETTLE_MIN nets cross the block to the compare. In runs sm1b to sm1e, with
+# all of it beside timing_gen, 43 nets of about 1 mm and the write enable came
+# up the column west of u_md_table, and nine tenths of the router's
+# violations lay there. The blanker word registers and the queue head's
+# drivers stand in that column, so the compare goes north of them, into the
+# rows beside u_md_table that are mostly fill.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [eco_centroid $blk_flops] blk_x blk_y
-set flop_point [list [expr {$blk_x - round($::env(ECO_FLOP_OFFSET) * $dbu)}] $blk_y]
+set blk_top 0
+foreach flop $blk_flops {
+    set blk_top [expr {max($blk_top, [[$flop getBBox] yMax])}]
+}
+set compare_point [list [expr {$blk_x - round($::env(ECO_COMPARE_WEST) * $dbu)}] \
+                       [expr {$blk_top + round($::env(ECO_COMPARE_NORTH) * $dbu)}]]
+set field_flops {}
+foreach net $field_wdata {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lappend field_flops [$iterm getInst]
+        }
+    }
+}
+set flop_point [eco_centroid [concat $field_flops $read_flops]]
 
 # The new gates hang on the tree tap that clocks the nearest copy of the
-# blanker word's own gate, so that the floor's launch and the word's capture
-# share their clock path down to the gates. A gate on a leaf buffer's net
-# would put its flops 0.44 to 0.56 ns after that leaf's other sinks at ss,
-# past the end of the arrival window.
+# read-data register's own gate, so that the new flops arrive as that
+# register's do. A gate on a leaf buffer's net would put its flops 0.44 to
+# 0.56 ns after that leaf's other sinks at ss, past the end of the arrival
+# window.
 set output_gates {}
 foreach inst [$block getInsts] {
     if {[string match $::env(ECO_CLOCK_GATE) [$inst getName]]} {
@@ -100,13 +134,16 @@ puts "ECO: new clock gates on tap [$leaf getName] of [$output_gate getName], tes
 # Settle floor registers
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
 set pins_before [net_pins]
 
-# The register port's fields, start and access_addr reach the new cells
-# through a buffer beside their driver, so that a start cell sees one small
-# load more and repair can size the new buffer instead of the start cell.
-set isolated [concat $field_wdata $field_addr [list $field_write $start] $access_addr]
+# The register port's fields, start, access_addr, the resets, test_mode and
+# the queue head's settle time reach the new cells through a buffer beside
+# their driver, so that a start cell sees one small load more and repair can
+# size the new buffer instead of the start cell. In run sm2a the queue head's
+# drivers, nand2_1 and nand2_2 cells, drove the compare's inputs 150 um away
+# directly, and the routed database missed setup at blk_data by 3.0 ns.
+set isolated [concat $field_wdata $field_addr [list $field_write $start] $access_addr \
+    [list $raw_core_reset $raw_reg_reset $test_mode] $head_settle]
 set taps [dict create]
 foreach net $isolated {
     set driver ""
@@ -124,22 +161,70 @@ foreach net $isolated {
     eco_connect $buffer X $tapped
     dict set taps $net $tapped
 }
-foreach name {field_wdata field_addr access_addr} {
+foreach name {field_wdata field_addr access_addr head_settle} {
     set $name [lmap net [set $name] {dict get $taps $net}]
 }
 set field_write [dict get $taps $field_write]
 set start [dict get $taps $start]
+foreach name {raw_core_reset raw_reg_reset test_mode} {
+    set $name [dict get $taps [set $name]]
+}
 
-set reset_flops [eco_cells_with_pin sky130_fd_sc_hd__sdfr* RESET_B]
+# SETTLE_MIN's own reset synchronizer, asserted while both resets are and
+# bypassed in test_mode, as reset_sync is. Its clock is the clk_core leaf of
+# the nearest ungated scan flop. The register port's flops nearby are on
+# clk_reg, so each leaf is traced back through its buffers to its port.
+set clock_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdfr* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        continue
+    }
+    if {[eco_clock_port $clock] eq "clk_core"} {
+        lappend clock_leaves [list $inst {*}[eco_center $inst]]
+    }
+}
+set floor_leaf [eco_pin_net [eco_nearest $clock_leaves $flop_point] CLK]
+set floor_or [eco_new_inst $::env(ECO_OR) u_floor_reset_or $flop_point]
+set floor_mux [eco_new_inst $::env(ECO_MUX) u_floor_reset_mux $flop_point]
+set floor_tie [eco_new_inst $::env(ECO_TIE) u_floor_reset_tie $flop_point]
+set floor_in [eco_new_net floor_rst_in_n]
+set floor_reset [eco_new_net floor_rst_n]
+set floor_one [eco_new_net u_floor_reset_one]
+set stage_nets [list [eco_new_net u_floor_reset.stage1] [eco_new_net u_floor_reset.stage2]]
+eco_connect $floor_or A $raw_core_reset
+eco_connect $floor_or B $raw_reg_reset
+eco_connect $floor_or X $floor_in
+eco_connect $floor_tie HI $floor_one
+set floor_stages {}
+foreach stage {1 2} net $stage_nets data [list $floor_one [lindex $stage_nets 0]] {
+    set flop [eco_new_inst $::env(ECO_FLOP) "u_floor_reset.stage$stage\$_DFF_PN0_" $flop_point]
+    eco_connect $flop CLK $floor_leaf
+    eco_connect $flop D $data
+    eco_connect $flop Q $net
+    eco_connect $flop RESET_B $floor_in
+    lappend floor_stages $flop
+}
+eco_connect $floor_mux A0 [lindex $stage_nets 1]
+eco_connect $floor_mux A1 $floor_in
+eco_connect $floor_mux S $test_mode
+eco_connect $floor_mux X $floor_reset
+
+puts "ECO: SETTLE_MIN reset synchronizer on clock leaf [$floor_leaf getName]"
+
+set scan_flops [eco_cells_with_pin sky130_fd_sc_hd__sdfr* SCE]
 set settle_flops {}
 set settle_nets {}
 for {set bit 0} {$bit < $bits} {incr bit} {
     set flop [eco_new_inst $::env(ECO_FLOP) [eco_bit_name u_csr/settle_min $bit \$_DFF_PN0_] $flop_point]
     set net [eco_new_net [eco_bit_name u_csr/settle_min $bit]]
-    set neighbour [eco_nearest $reset_flops [eco_center [lindex $blk_flops $bit]]]
+    set neighbour [eco_nearest $scan_flops $flop_point]
     eco_connect $flop D [lindex $field_wdata $bit]
     eco_connect $flop Q $net
-    eco_connect $flop RESET_B [eco_pin_net $neighbour RESET_B]
+    eco_connect $flop RESET_B $floor_reset
     eco_connect $flop SCE [eco_pin_net $neighbour SCE]
     lappend settle_flops $flop
     lappend settle_nets $net
@@ -149,29 +234,48 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 # Logic in front of the changed D pins
 # ----------------------------------------------------------------------------
 
+# Each module is mapped on its own and placed at its own point. The compare
+# takes SETTLE_MIN through a buffer a bit at its own point, so that its cells
+# are drawn to the blanker word registers alone.
+proc eco_map_logic {top} {
+    set ::env(ECO_LOGIC_TOP) $top
+    set ::env(ECO_LOGIC_JSON) $::env(RESULTS_DIR)/$top.json
+    set ::env(ECO_LOGIC_V) $::env(RESULTS_DIR)/$top.v
+    exec yosys -q -c [file join $::eco_dir logic_synth.tcl] -l $::env(LOG_DIR)/5_4_$top.log > /dev/null
+    return $::env(ECO_LOGIC_JSON)
+}
+
 set inputs [dict create \
     start        [list $start] \
     field_write  [list $field_write] \
     field_addr   $field_addr \
     access_addr  $access_addr \
     settle_min   $settle_nets \
-    head_settle  $head_settle \
     read_value   $read_value]
 set outputs [dict create \
     settle_write u_csr/settle_write \
-    word_settle  u_timing/word_settle \
     read_next    u_csr/read_next]
-set ::env(ECO_LOGIC_JSON) $::env(RESULTS_DIR)/settle_min_logic.json
-set ::env(ECO_LOGIC_V) $::env(RESULTS_DIR)/settle_min_logic.v
-exec yosys -q -c [file join $eco_dir logic_synth.tcl] \
-    -l $::env(LOG_DIR)/5_4_settle_min_logic.log > /dev/null
-set logic [eco_logic $::env(ECO_LOGIC_JSON) $inputs $outputs eco_settle $flop_point]
+set access [eco_logic [eco_map_logic settle_min_access] settle_min_access $inputs $outputs eco_settle $flop_point]
 
-set settle_write [lindex [dict get $logic settle_write] 0]
-foreach flop $blk_flops net [dict get $logic word_settle] {
+set received {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+    set buffer [eco_new_inst $::env(ECO_BUFFER) "eco_settle_receiver_$bit" $compare_point]
+    set net [eco_new_net "eco_settle_receiver_net$bit"]
+    eco_connect $buffer A [lindex $settle_nets $bit]
+    eco_connect $buffer X $net
+    lappend received $net
+}
+set inputs [dict create settle_min $received head_settle $head_settle]
+set outputs [dict create word_settle u_timing/word_settle]
+set access_cells $::eco_logic_cells
+set compare [eco_logic [eco_map_logic settle_min_compare] settle_min_compare $inputs $outputs eco_compare $compare_point]
+set compare_cells [lrange $::eco_logic_cells [llength $access_cells] end]
+
+set settle_write [lindex [dict get $access settle_write] 0]
+foreach flop $blk_flops net [dict get $compare word_settle] {
     eco_connect $flop D $net
 }
-foreach flop $read_flops net [dict get $logic read_next] {
+foreach flop $read_flops net [dict get $access read_next] {
     eco_connect $flop D $net
 }
 
@@ -207,6 +311,18 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 # ----------------------------------------------------------------------------
 
 eco_spread [concat $::eco_logic_cells $gates] 20
+
+# The spread draws the compare to the blanker word registers, over about
+# 160 um. It keeps the arrangement that the spread gives it, drawn in by
+# ECO_COMPARE_SCALE about its point: in run sm2a, moved whole, its chain of
+# nand gates drove 30 to 40 fF a stage and the compare took 6.5 ns at ss.
+lassign [eco_centroid $compare_cells] spread_x spread_y
+lassign $compare_point compare_x compare_y
+foreach inst $compare_cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {round($compare_x + ($x - $spread_x) * $::env(ECO_COMPARE_SCALE))}] \
+        [expr {round($compare_y + ($y - $spread_y) * $::env(ECO_COMPARE_SCALE))}]
+}
 eco_place_new
 
 # Once the flops have their places, each copy takes the flops of one part
@@ -269,6 +385,10 @@ while {[llength $remaining]} {
     set current $next
 }
 
+# The synchronizer's first stage goes just ahead of its second, so that it
+# feeds that flop alone, as the stitch hook orders every synchronizer.
+lappend path {*}$floor_stages
+
 # The scan input of the link's second flop moves to the last new flop.
 set tail_net [eco_pin_net $splice_to SCD]
 set previous $tail_net
@@ -277,164 +397,31 @@ foreach flop $path {
     set previous [eco_pin_net $flop Q]
 }
 eco_connect $splice_to SCD $previous
-puts "ECO: 21 flops spliced into chain $splice_chain between [$splice_from getName] and [$splice_to getName]\
+puts "ECO: [llength $path] flops spliced into chain $splice_chain between [$splice_from getName] and [$splice_to getName]\
       at position $splice_index"
 set chains [eco_trace_chains]
 eco_chain_report $chains $::env(REPORTS_DIR)/scan_chains.rpt
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Each round repairs slew and capacitance on the nets that the ECO touched,
-# setup in functional mode and hold with the test controls free, which
-# covers the new scan steps, then legalizes the new cells and routes the
-# changed nets. Cells made in the database have no supply nets until
-# global_connect, so supply pins are joined before every detailed route. A start cell that repair resized keeps its origin or its old
-# master (eco_settle_resized), since no start cell may move.
-proc estimate_under_extraction {spef_stem} {
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/${spef_stem}_$corner.spef
-    }
-}
-proc repair_touched_nets {} {
-    set repaired 0
-    foreach net [lsort -unique $::eco_touched_nets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        set sta_net [sta::find_net [$net getName]]
-        if {$sta_net eq "NULL"} {
-            set sta_net [get_nets -quiet [$net getName]]
-        }
-        if {$sta_net eq "NULL" || $sta_net eq ""} {
-            error "ECO: no timing net [$net getName]"
-        }
-        rsz::repair_net_cmd $sta_net 0 $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN)
-        incr repaired
-    }
-    puts "ECO: $repaired touched nets repaired for slew and capacitance"
-}
-set test_ports [get_ports {scan_en test_mode}]
-
-# The detailed router runs with the fillers taken out, as in release 1.1's
-# route ECO, and they go back after it so that later cells find their runs.
-# Taking them out did not change the first pass (runs sm1d and sm1e).
-proc eco_route {} {
-    remove_fillers
-    route_detailed
-    filler_placement $::env(FILL_CELLS)
-}
-
-for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repair_round} {
-    if {$repair_round > 1} {
-        set spef_stem 5_4_eco_round$repair_round
-        extract_corners $spef_stem
-        report_figures round$repair_round
-        if {![needs_repair]} {
-            break
-        }
-        set pins_before [net_pins]
-        global_route -start_incremental
-    } else {
-        estimate_under_extraction $spef_stem
-    }
-
-    repair_touched_nets
-    estimate_under_extraction $spef_stem
-
-    set_case_analysis 0 $test_ports
-    repair_timing_estimated -setup -setup_margin 0 -repair_tns 100
-    unset_case_analysis $test_ports
-    repair_timing_estimated -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-    eco_settle_resized $start_masters
-    eco_place_new
-    unwire_changed_nets $pins_before
-    global_route -end_incremental
-    join_supply_pins
-    if {$repair_round == 1} {
-        write_db $::env(OBJECTS_DIR)/5_4_eco_preroute.odb
-    }
-    eco_route
-}
+# Repair must not buffer the synchronizer's first stage output, which feeds
+# the second stage alone.
+[lindex $stage_nets 0] setDoNotTouch 1
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Hand-over
 # ----------------------------------------------------------------------------
 
-# Violations on rerouted nets get diodes. Room is made for them by removing
-# fillers beside each diode, and every start cell stays where it is.
-set antenna_rounds 0
-set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
-while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    incr antenna_rounds
-    puts "ECO: antenna round $antenna_rounds, [llength $violations] pins"
-    set pins_before [net_pins]
-    global_route -start_incremental
-    set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
-    set count 0
-    foreach violation $violations {
-        lassign $violation net_name pin_name master factor
-        set gate [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        if {$gate eq "NULL"} {
-            error "ECO: antenna report names $pin_name, whose cell is not in the database"
-        }
-        set net [$block findNet $net_name]
-        for {set copy 0} {$copy < max(1, int(ceil($factor)))} {incr copy} {
-            set cell [eco_new_inst $::env(ECO_DIODE) "eco_settle_diode_[incr ::eco_diodes]" [eco_center $gate]]
-            eco_connect $cell DIODE $net
-            incr count
-        }
-    }
-    puts "ECO: $count diodes added"
-    eco_place_new
-    unwire_changed_nets $pins_before
-    global_route -end_incremental
-    join_supply_pins
-    eco_route
-    set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
-}
-set antenna_nets [llength [lsort -unique [lmap violation $violations {lindex $violation 0}]]]
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-}
+# Timing in this session does not see every connection that the edits made
+# through the database (run sm2a read setup at blk_data as met before the
+# route, and a new session on the same database read -5.2 ns), so repair and
+# routing run in a session of their own on the edited database. The wires of
+# the changed nets go here, and the state that the next session needs is
+# written beside the database.
+unwire_changed_nets $pins_before
+set stream [open $::env(RESULTS_DIR)/5_4_eco_edited.tcl w]
+puts $stream "set ::eco_touched_names [list [lsort -unique [lmap net $::eco_touched_nets {$net getName}]]]"
+puts $stream "set ::eco_logic_names [list [lmap inst $::eco_logic_cells {$inst getName}]]"
+puts $stream "set ::eco_fill_removed $::eco_fill_removed"
+puts $stream "set ::eco_edit_minutes [expr {([clock seconds] - $start_time) / 60}]"
+close $stream
+write_db $::env(RESULTS_DIR)/5_4_eco_edited.odb
 
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-set cells_before_fill [llength [$block getInsts]]
-filler_placement $::env(FILL_CELLS)
-check_placement
-set fill_added [expr {[llength [$block getInsts]] - $cells_before_fill}]
-join_supply_pins
-
-# ----------------------------------------------------------------------------
-# Figures after
-# ----------------------------------------------------------------------------
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-extract_corners 5_4_eco_after
-report_figures after
-
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists ::eco_start($name)]} {
-        incr added
-    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } elseif {[$inst getLocation] ne $::eco_start($name)} {
-        incr moved
-    }
-}
-set removed [expr {$start_count - ([llength [$block getInsts]] - $added)}]
-puts "ECO result stage=after cells_added=$added cells_removed=$removed cells_resized=$resized cells_moved=$moved\
-      fill_removed=$::eco_fill_removed fill_added=$fill_added logic_cells=[llength $::eco_logic_cells]\
-      diodes=[expr {[info exists ::eco_diodes] ? $::eco_diodes : 0}] antenna_rounds=$antenna_rounds\
-      antenna_nets=$antenna_nets repair_rounds=[expr {$repair_round - 1}] drc=$::eco_drc\
-      rerouted_nets=[dict size $::eco_rerouted] runtime_min=[expr {([clock seconds] - $start_time) / 60}]"

@@ -69,6 +69,32 @@ proc eco_cells_with_pin {pattern pin} {
     return $cells
 }
 
+# The clock port behind a leaf net, through buffers and inverters only, or ""
+# where a gate or other cell drives it
+proc eco_clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkdlybuf|buf|inv)[a-z0-9]*_[0-9]+$} \
+                                   [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc eco_nearest {cells point} {
     set best ""
     set best_distance inf
@@ -133,11 +159,11 @@ proc eco_connect {inst pin net} {
 # port bit stands for an existing net and each output port bit for a net
 # that the caller joins to the changed D pin. Internal nets and cells are
 # created with the prefix given.
-proc eco_logic {json_file inputs outputs prefix point} {
+proc eco_logic {json_file top inputs outputs prefix point} {
     set stream [open $json_file]
     set netlist [json::json2dict [read $stream]]
     close $stream
-    set module [dict get $netlist modules settle_min_logic]
+    set module [dict get $netlist modules $top]
 
     set bit_nets [dict create]
     dict for {port entry} [dict get $module ports] {
@@ -246,13 +272,13 @@ proc eco_is_fill {inst} {
 # between its loads can fall on a macro. No bin gives up more than
 # ECO_BIN_SHARE of its area: the region beside timing_gen is at 77% without
 # fill, and in run sm1c, which took the nearest fillers alone, 48 new cells
-# stood in one 50 um square.
+# stood in one 50 um square. The compare's cells may take ECO_COMPARE_SHARE,
+# since its rows are more than 80% fill.
 proc eco_clear_fill {insts} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set site 460
     set bin [expr {20 * $dbu}]
-    set limit [expr {$::env(ECO_BIN_SHARE) * $bin * $bin}]
 
     # Runs of adjacent fillers by row
     set rows [dict create]
@@ -283,6 +309,8 @@ proc eco_clear_fill {insts} {
 
     set removed 0
     foreach inst $insts {
+        set share [expr {[string match eco_compare_* [$inst getName]] ? $::env(ECO_COMPARE_SHARE) : $::env(ECO_BIN_SHARE)}]
+        set limit [expr {$share * $bin * $bin}]
         set master [$inst getMaster]
         set need [expr {[$master getWidth] + 2 * $site}]
         lassign [eco_center $inst] px py
@@ -434,10 +462,12 @@ proc eco_settle_resized {masters} {
     if {![llength $grown]} {
         return
     }
+    # Bins hold names, so that a filler that an earlier cell took is found
+    # gone rather than destroyed twice.
     set bins [dict create]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" [$inst getName]
     }
     set kept 0
     set reverted 0
@@ -456,8 +486,9 @@ proc eco_settle_resized {masters} {
                 if {![dict exists $bins "$bx,$by"]} {
                     continue
                 }
-                foreach other [dict get $bins "$bx,$by"] {
-                    if {$other eq $inst || [lsearch -exact $fillers $other] >= 0} {
+                foreach other_name [dict get $bins "$bx,$by"] {
+                    set other [$block findInst $other_name]
+                    if {$other eq "NULL" || $other eq $inst || [lsearch -exact $fillers $other] >= 0} {
                         continue
                     }
                     set other_box [$other getBBox]

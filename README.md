@@ -18,58 +18,64 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 
 Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
 release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
-It is not made and not signed off: the ECO's detailed route has not converged on any run so far, so there is
-no edited database, and neither its sign-off run nor the project's own checks on it have been run.
+It is not made and not signed off: the ECO's detailed route now converges, but repair after the route had not
+met setup at blk_data on any complete run when this was written, so there is no edited database that passed,
+and neither the ECO's sign-off run nor the project's own checks on it have been run.
 
 ### Release 1.2: what has landed
 
-- Revision 1 in the specification (section 9) and the interface (sections 5, 7.1, 8 and 9): the register, the
-  revision in CONFIG bits 7:4, the exact edge from which words carry a new floor, and its resets. The design
-  review has rows ECO-1 to ECO-8; their covering runs on the edited database are still to be made. The
-  integration notes (section 10) say how software tells the revisions apart.
+- Revision 1 in the specification (section 9) and the interface (sections 5, 7, 7.1, 8 and 9): the register,
+  the revision in CONFIG bits 7:4, the landing edge of every access and the state a read returns, and the
+  resets. SETTLE_MIN is kept through a core reset alone and a register-port reset alone and cleared only when
+  both resets are asserted together, as at power-up, through a reset synchronizer of its own, so that no
+  reset lets a blanker word leave below the floor written last. The design review has rows ECO-1 to ECO-8;
+  their covering runs on the edited database are still to be made. The integration notes (section 10) say how
+  software tells the revisions apart and when the driver writes SETTLE_MIN.
 - eco/settle_min/: the RTL patch (csr, timing_gen, vsb_sched) and the patch to the model, bench and cases, which
   make applies to a copy in build/settle_min (rtl/ and tb/ stay as the lock has them). The patched bench was
-  written from the revised interface. Its twelve runs pass on the patched RTL, the ten of release 1.1 with only
-  the reads of CONFIG and 0x406 changed, and the sign-off command's function checks on the patched copy pass:
-  design, bench, coverage (lines 99.5%, branches 98.8%) and mutants (28 of 30, control 20 of 20), with the
-  workload at 3.0 cycles a shot. These figures come from `.ci/run` in a clean clone of commit 6800565, which
-  passed; continuous integration runs them beside release 1.1's.
+  written from the revised interface. Its twelve runs pass on the patched RTL: the ten of release 1.1 with only
+  the reads of CONFIG and 0x406 changed, settle_floor, and floor_writes, which puts enables cut by, waiting in
+  and acknowledged before eleven core resets alone among its SETTLE_MIN writes and checks every blanker word
+  against the floor written last (it fails on the previous RTL patch, which cleared the floor on a core reset).
+  `make settle-min-function` passes: lock, design, bench, coverage (lines 99.5%, branches 98.8%) and mutants
+  (28 of 30, control 20 of 20), on the tree of commit 2139a58.
 - The synthesis of the patched copy with release 1.1's settings (`make settle-min-synth`), the equivalence
-  reference. A sign-off equivalence run of release 1.1's layout against it proved every register of the
-  unchanged units and left only the 63 registers that the change adds or feeds (doc/flow.rst, section 8.1).
-- The ECO stage (`make settle-min-eco`, eco/settle_min/settle_min_eco.tcl), its sign-off configuration
-  signoff/vsb_sched_settle_min.toml with the [frozen] table on release 1.1's final database, and the targets
-  of its frozen figures, derived in doc/flow.rst, section 8.2. The reading of release 1.1 around timing_gen
-  before the patch is runs/settle_min_before.txt, and the ECO's runs are recorded in runs/sm1_settle_min_eco.rst.
-
-- A fix to the Makefile of release 1.1: the stage stamps now follow the base results alone. A hand-off of
-  another results folder given by RESULTS on the command line, as the Use table allows, made make forget every
-  stage's stamp, and the next make started release 1.1's flow again from the floorplan; a dry run of the ECO's
-  hand-off did so here. No stage's inputs or results change.
+  reference (doc/flow.rst, section 8.1).
+- The ECO stage (`make settle-min-eco`): eco/settle_min/settle_min_eco.tcl edits and places on a copy of release
+  1.1's final database, and eco/settle_min/settle_min_route.tcl repairs and routes in a session of its own.
+  The write decode, read-back, flops and reset synchronizer sit beside the register port at the south edge and
+  the compare north of the blanker word registers, so that only the 21 SETTLE_MIN nets cross the block
+  (doc/flow.rst, section 8.1). Its sign-off configuration signoff/vsb_sched_settle_min.toml has the [frozen]
+  table on release 1.1's final database and the targets of its frozen figures, derived again from the mapped
+  logic before run sm2a (doc/flow.rst, section 8.2). The region's density before the patch is
+  runs/sm2_region_density.txt (scripts/eco_density.tcl), and the runs are recorded in runs/sm1_settle_min_eco.rst
+  and runs/sm2_settle_min_eco.rst.
+- Release 1.1 rebuilt from a clean checkout of commit 5884c66 with an empty build folder in this session: every
+  route ECO result line as release11, `make signoff-base SIGNOFF_ARGS=--record` passed (SIGNOFF PASS, 28 passed,
+  and every project check) with runs/signoff.csv unchanged, and `signoff run signoff/vsb_sched.toml --release`
+  gave SIGNOFF PASS (29 passed).
 
 ### Release 1.2: what is open
 
-- The ECO's detailed route. Runs sm1b to sm1e placed the 238 cells of the mapped logic, the 21 flops, three
-  gate copies and their repair buffers with every start cell locked, with no setup or hold violation after
-  repair, and their detailed routes stood at 9,000 to 20,000 violations after one to three passes, where
-  release 1.1's route ECO began at 5,652 and was clean after ten. Joining the new cells' supply pins before the
-  route (sm1c), spreading the new cells (sm1d) and routing without fillers (sm1e) did not change the first
-  pass. A probe of one pass on sm1e's database put 9,525 of its 10,588 violations in the 100 um column between
-  the blanker word registers and u_md_table's west edge (x = 1900 to 2000 um), where the new routes meet the
-  blanker link's, so the next attempt keeps the compare and the flops out of that column
-  (runs/sm1_settle_min_eco.rst, runs/sm1e_route_probe.txt).
+- Setup after the ECO's route. Runs sm2a to sm2d routed clean in ten to twelve passes (first pass about 5,100
+  violations, against 20,322 for sm1b), but the extraction after the route read setup at blk_data between
+  -0.59 and -5.18 ns at ss, and repair in the rounds after it did not converge; the cause of each is in
+  runs/sm2_settle_min_eco.rst. Runs sm2e and sm2f, with timing repair held to new cells, were under way when
+  this was written.
 - Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
   targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
-  hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of both
-  configurations from a clean checkout, `--release` on both, and the tag v1.2.
-- nets_rerouted: every run so far left about 1,000 unchanged nets without wires after the incremental global
-  route, beyond the changed and split-pin nets, so the run reroutes about 2,650 nets against the target of
-  2,500; the cause is not found.
+  hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of the
+  revision 1 configuration from a clean checkout, `--release` on it, and the tag v1.2.
+- The frozen figures' targets are likely to be missed: sm2a put 107 repair buffers on the long nets against
+  the 72 allowed, and repair after the route sized up hundreds of start cells (cells_resized allows 70).
 - Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
   (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
   them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
   release 1.1's logic (an SRAM wrapper's pending flag, the SHOTS clock gate, reset_sync's test_mode path,
-  loop_idle's refill term, seg_loader's pending), for which no test was written.
+  loop_idle's refill term, seg_loader's pending), for which no test was written. In floor_writes, a write lost
+  to a register-port reset occurs once in seed 1, a second reset cutting the master's repeat is not generated,
+  overlaps of the two resets shorter than 160 ns are not tested, and reset_floor's former phases alone fail on
+  the previous RTL patch only when run apart from the rest of floor_writes.
 
 ### Release 1.1
 
@@ -174,6 +180,7 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `openroad -python -exit scripts/layout_picture.py DB PNG` | the layout picture |
 | `ODB=... SPEF_SLOW=... SPEF_FAST=... OUT=... openroad -exit scripts/eco_region.tcl` | setup slack at blk_data and the read-data register, clock arrivals and leaves around timing_gen, nearest scan chains and free area, at ss and ff |
 | `openroad -python -exit scripts/eco_picture.py START FINAL PNG` | the region that an ECO changed, with its new cells and rerouted wires |
+| `ODB=... BOX="x0 y0 x1 y1" BIN=... openroad -exit scripts/eco_density.tcl` | routed wire by layer, cell and fill area of a region by square bins |
 
 ## Contents
 
