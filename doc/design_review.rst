@@ -171,7 +171,7 @@ or run that covers it. Bench runs are named as the bench names them (test=NAME).
 The settle floor ECO (vsb_sched specification, section 9) was reviewed against the requirements, the plan and
 release 1.1 as built, by working cases through it. Its findings are listed below in the same form. The bench
 runs named below pass on the patched RTL. The checks on the edited database that cover the layout rows are
-still to be run, because no run of the ECO has yet written that database (runs/sm1_settle_min_eco.rst).
+still to be run, because no run of the ECO has yet written that database (runs/sm2_settle_min_eco.rst).
 
 .. list-table::
    :header-rows: 1

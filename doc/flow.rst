@@ -548,8 +548,9 @@ The steps are below, with the make target of each.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
-The stage has not yet run through: every run so far stopped in or before its first detailed route
-(runs/sm1_settle_min_eco.rst). Steps 6 and 7 have not run.
+The stage has not yet run through. With the logic split by place every detailed route came out clean, but
+setup at blk_data after the route was missed by 0.59 to 5.18 ns at ss and repair did not converge
+(runs/sm2_settle_min_eco.rst), so no run has yet ended with an edited database that meets timing.
 
 8.2 Targets
 -----------
@@ -584,7 +585,8 @@ nets_rerouted  at most    about 430 nets that the change creates or whose pins c
                           for later rounds, as release 1.1's ECO rerouted 2,041 nets in all
 ============== ========== ================================================================================
 
-The targets have not been measured: no run of the ECO has yet written an edited database. Every run so far
-left about 1,000 unchanged nets without wires after the incremental global route, beyond the changed and
-split-pin nets, which alone takes the reroute to about 2,650 nets against the bound of 2,500. Their cause is not
-found, and the bound stands as derived.
+The targets have not been measured: no run of the ECO has yet written an edited database. Run sm2a put 107
+repair buffers on the long nets before its first route, against the 72 allowed here, since the resizer spaced
+its repeaters about 300 um apart at ss. With the logic split by place, the unchanged nets that lose their wires
+in the incremental global route fell from about 1,000 (sm1) to a few tens, and sm2a's first route took in
+1,812 nets.

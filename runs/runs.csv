@@ -49,3 +49,5 @@ sm2c,2139a58 as sm2b with repair in a second session (uncommitted),8,"ABC_AREA 1
 sm2d,2139a58 as sm2c in a clone (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2c with the compare 60 um north and slew repair of every net; after-route -1.147 ns with 94 slew pins; stopped",-1.147,-12.569,0.442,,,,,sm2_settle_min_eco.rst
 sm2e,2139a58 as sm2c with start cells dont_touch during timing repair (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compare 100 um north; after-route -0.609 ns with 65 slew pins; stopped before setup repair (see sm2f)",-0.609,-2.156,0.452,,0,,,sm2_settle_min_eco.rst
 sm2f,2139a58 as sm2e in a clone (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2e, compare 60 um north; after-route -1.147 ns with 94 slew pins; setup repair stopped (ODB-0370 rebuffering in front of a dont_touch start cell)",-1.147,-12.569,0.442,,0,,,sm2_settle_min_eco.rst
+sm2g,35dfdae,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compare 100 um north, slew repair of every net, diodes from their pin; routes clean (first 17 passes); -0.609 ns after the first route, -1.796 ns after the second (303 of 353 resized start cells restored); stopped on a Tcl error after round 3's repair",-1.796,-29.371,0.447,,0,,,sm2_settle_min_eco.rst
+sm2h,35dfdae in a clone with the compare 60 um north,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2g, compare 60 um north; -1.147 ns after the first route; stopped in round 2, no fillers within 400 um under the bin share for a new cell that repair sized up",-1.147,-12.569,0.442,,0,,,sm2_settle_min_eco.rst

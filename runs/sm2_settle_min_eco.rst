@@ -108,5 +108,57 @@ trying to rebuffer in front of a start cell that it was told to keep:
 
     [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance u_timing/_1753_
 
-sm2e was stopped before it reached the same step. Runs sm2g (100 um) and sm2h (60 um, in the clone) drop the
-hold and keep the slew repair and the diode placement.
+sm2e was stopped before it reached the same step. Runs sm2g (100 um) and sm2h (60 um, in the clone) dropped the
+hold and kept the slew repair and the diode placement. sm2g went as sm2c: clean routes, and setup at ss went
+from -0.609 ns after the first route to -1.796 ns after the second, with 303 of the 353 start cells that repair
+had sized up in round 2 restored. Its first round repeated sm2e's line for line (1,862 nets, 5,384 violations in
+the first pass, -0.609 ns), as runs at a fixed thread count do. It stopped after the hold repair of round 3 on a Tcl error ("key "" not known
+in dictionary"), whose place is not found. sm2h stopped in round 2 when a new cell that repair had sized up in
+the south channel found no fillers within 400 um under the bin share; the share is now lifted for such a cell.
+
+::
+
+    ECO result stage=round2 corner=slow mode=func setup_wns=-0.609 setup_tns=-2.156 hold_wns=0.452 slew=65
+    ECO: of 353 start cells that repair resized, 50 keep their origin and 303 are restored
+    ECO result stage=round3 corner=slow mode=func setup_wns=-1.796 setup_tns=-29.371 hold_wns=0.447 slew=86
+    Error: settle_min_route.tcl, 135 key "" not known in dictionary
+
+3 Before and after
+==================
+
+The figures below are from the stage logs. Release 1.1's route ECO is the reference for a detailed route on this
+database; the setup figures are the ECO's own extraction at ss in func mode after the first detailed route.
+
+=========== ================ ============= ============= ================ =================================
+Run         Nets routed      First pass    Passes to 0   Setup after the  Ended
+            in the first     violations                  first route, ns
+            route
+=========== ================ ============= ============= ================ =================================
+route ECO   1,450            4,791         10            (+0.039 at end)  release 1.1, clean, met
+of rel. 1.1
+sm1b        2,725            20,322        stopped at    not reached      stopped, 9,400 after 3 passes
+                                           9,400
+sm2a        1,812            5,147         10            -4.173           double free in round 2
+sm2b        1,815            5,111         12            -5.179           no fillers for a rebuffer
+sm2c        1,827            4,618         12            -0.594           antenna diode at an SRAM centre
+sm2e        1,862            5,384         17            -0.609           stopped before setup repair
+sm2g        1,862            5,384         17            -0.609           Tcl error after round 3's repair
+=========== ================ ============= ============= ================ =================================
+
+4 Open
+======
+
+- No run has ended with an edited database. The ECO's sign-off run, its frozen figures, the project's own checks
+  on the edited block, the picture of the edited region and the before-and-after table against release11 are
+  not made.
+- Setup at blk_data after the route: the compare and select that the queue head's settle time passes through
+  take about 2 ns more at ss than the 3.0 ns of slack that release 1.1 has there allows once routed, and repair
+  after the route, which sizes up hundreds of start cells and then restores those that cannot keep their place,
+  makes it worse from round to round (sm2c, sm2g). Repair held to new cells stopped on ODB-0370 (sm2f). Not yet
+  tried: repair with the resizer's moves limited to new cells by other means, a compare mapped for less than
+  2 ns, and the compare nearer the blanker word registers than 60 um.
+- About 60 to 90 pins over the slew limit after each route, most on split-pin nets that the route ECO's unwiring
+  sends on new routes.
+- The Tcl error at the end of sm2g's round 3 is not located.
+- The targets of the frozen figures are likely missed: 107 repair buffers against 72 and 50 to 150 start cells
+  kept at a larger size against 70.

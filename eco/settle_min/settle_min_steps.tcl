@@ -310,37 +310,45 @@ proc eco_clear_fill {insts} {
     set removed 0
     foreach inst $insts {
         set share [expr {[string match eco_compare_* [$inst getName]] ? $::env(ECO_COMPARE_SHARE) : $::env(ECO_BIN_SHARE)}]
-        set limit [expr {$share * $bin * $bin}]
         set master [$inst getMaster]
         set need [expr {[$master getWidth] + 2 * $site}]
         lassign [eco_center $inst] px py
         set best ""
         set best_distance inf
-        for {set ring 0} {$ring <= 20 && $best eq ""} {incr ring} {
-            for {set bx [expr {$px / $bin - $ring}]} {$bx <= $px / $bin + $ring} {incr bx} {
-                for {set by [expr {$py / $bin - $ring}]} {$by <= $py / $bin + $ring} {incr by} {
-                    if {max(abs($bx - $px / $bin), abs($by - $py / $bin)) != $ring || ![dict exists $bins "$bx,$by"]} {
-                        continue
-                    }
-                    set used [expr {[info exists ::eco_bin_used($bx,$by)] ? $::eco_bin_used($bx,$by) : 0}]
-                    foreach id [dict get $bins "$bx,$by"] {
-                        if {![dict exists $runs $id]} {
+
+        # Where the share leaves no run within 400 um, as for a cell that repair
+        # sized up in the south channel in run sm2h, the share is lifted for it.
+        foreach limit [list [expr {$share * $bin * $bin}] inf] {
+            for {set ring 0} {$ring <= 20 && $best eq ""} {incr ring} {
+                for {set bx [expr {$px / $bin - $ring}]} {$bx <= $px / $bin + $ring} {incr bx} {
+                    for {set by [expr {$py / $bin - $ring}]} {$by <= $py / $bin + $ring} {incr by} {
+                        if {max(abs($bx - $px / $bin), abs($by - $py / $bin)) != $ring || ![dict exists $bins "$bx,$by"]} {
                             continue
                         }
-                        lassign [dict get $runs $id] y run
-                        set height [lindex $run 0 4]
-                        if {[lindex $run end 1] - [lindex $run 0 0] < $need || $used + $need * $height > $limit} {
-                            continue
-                        }
-                        set x [expr {min(max($px - $need / 2, [lindex $run 0 0]), [lindex $run end 1] - $need)}]
-                        set distance [expr {abs($x + $need / 2 - $px) + abs($y + $height / 2 - $py)}]
-                        if {$distance < $best_distance} {
-                            set best [list $id "$bx,$by"]
-                            set best_distance $distance
+                        set used [expr {[info exists ::eco_bin_used($bx,$by)] ? $::eco_bin_used($bx,$by) : 0}]
+                        foreach id [dict get $bins "$bx,$by"] {
+                            if {![dict exists $runs $id]} {
+                                continue
+                            }
+                            lassign [dict get $runs $id] y run
+                            set height [lindex $run 0 4]
+                            if {[lindex $run end 1] - [lindex $run 0 0] < $need || $used + $need * $height > $limit} {
+                                continue
+                            }
+                            set x [expr {min(max($px - $need / 2, [lindex $run 0 0]), [lindex $run end 1] - $need)}]
+                            set distance [expr {abs($x + $need / 2 - $px) + abs($y + $height / 2 - $py)}]
+                            if {$distance < $best_distance} {
+                                set best [list $id "$bx,$by"]
+                                set best_distance $distance
+                            }
                         }
                     }
                 }
             }
+            if {$best ne ""} {
+                break
+            }
+            puts "ECO: no run of fillers within 400 um and the bin share for [$inst getName], share lifted"
         }
         if {$best eq ""} {
             error "ECO: no run of fillers for [$inst getName] within 400 um"

@@ -18,9 +18,9 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 
 Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
 release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
-It is not made and not signed off: the ECO's detailed route now converges, but repair after the route had not
-met setup at blk_data on any complete run when this was written, so there is no edited database that passed,
-and neither the ECO's sign-off run nor the project's own checks on it have been run.
+It is not made and not signed off: the ECO's detailed route now converges, but setup at blk_data after the route
+is missed and repair does not converge, so no run has ended with an edited database, and neither the ECO's
+sign-off run nor the project's own checks on it have been run.
 
 ### Release 1.2: what has landed
 
@@ -57,17 +57,23 @@ and neither the ECO's sign-off run nor the project's own checks on it have been 
 
 ### Release 1.2: what is open
 
-- Setup after the ECO's route. Runs sm2a to sm2d routed clean in ten to twelve passes (first pass about 5,100
-  violations, against 20,322 for sm1b), but the extraction after the route read setup at blk_data between
-  -0.59 and -5.18 ns at ss, and repair in the rounds after it did not converge; the cause of each is in
-  runs/sm2_settle_min_eco.rst. Runs sm2e and sm2f, with timing repair held to new cells, were under way when
-  this was written.
+- Setup after the ECO's route. Runs sm2a to sm2h routed clean in ten to seventeen passes (first pass 4,600 to
+  5,400 violations, against 20,322 for sm1b and 4,791 for release 1.1's own route ECO), but the extraction
+  after the first route read setup at blk_data between -0.59 and -5.18 ns at ss, and repair in the later
+  rounds made it worse (sm2g: -0.609, then -1.796 ns), since it sizes up hundreds of start cells and the ECO
+  restores those that cannot keep their place. Holding start cells dont_touch stopped setup repair with
+  ODB-0370 (sm2f). Each run also ended early on a fault of the stage's own code, three of them mended and the
+  last, a Tcl error after sm2g's round 3 repair, not yet located (runs/sm2_settle_min_eco.rst, section 4).
 - Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
   targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
   hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of the
   revision 1 configuration from a clean checkout, `--release` on it, and the tag v1.2.
 - The frozen figures' targets are likely to be missed: sm2a put 107 repair buffers on the long nets against
-  the 72 allowed, and repair after the route sized up hundreds of start cells (cells_resized allows 70).
+  the 72 allowed, and repair after the route kept 50 to 150 start cells at a larger size (cells_resized allows
+  70).
+- signoff/pending is unchanged (empty): no sign-off run of the ECO exists to list misses of. The figures in this
+  section come from the stage logs of runs sm2a to sm2h on commits 2139a58 and 35dfdae (runs.csv) and from the
+  rebuild of release 1.1 at 5884c66.
 - Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
   (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
   them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
