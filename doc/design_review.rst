@@ -186,8 +186,8 @@ still to be run, because no run of the ECO has yet written that database (runs/s
      - S
      - 21 reset scan flops on one sdlclkp_4 (2.44 fF a clock pin, 51 fF before wire) gave about 200 ps of
        clock-pin slew at tt against 150 ps, since the ECO does not run the tree stage that splits gates.
-     - Three gate copies of seven flops, each within the flow's 38 fF, on the tree tap of the blanker word's
-       own gate, listed under the frozen table's except.
+     - Three gate copies of seven flops, each within the flow's 38 fF, on the tree tap of the read-data
+       register's own gate, listed under the frozen table's except.
      - sign-off clocks check and clock_report.py on the edited database
    * - ECO-2
      - S
