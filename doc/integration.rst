@@ -146,7 +146,8 @@ the credit count and the command order start together on both sides.
 
 Each reset is active low, asserted asynchronously and released through a two-flop synchronizer in its own
 domain. Either reset may be applied alone, in either order, or both together, and no order between them is
-required. Both clocks must run while a reset is asserted, since the minimum lengths count their periods. The
+required. Where the two resets overlap, the chip holds both asserted together for at least 160 ns (interface,
+section 9). Both clocks must run while a reset is asserted, since the minimum lengths count their periods. The
 minimum lengths and what each reset alone does at the ports are given below.
 
 ========== =============================== ================================================================
@@ -322,8 +323,8 @@ Address   Name        Access Content
 Software tells the revisions apart by CONFIG bits 7:4, read after reset. CONFIG reads 0x08 on revision 0 and
 0x18 on revision 1. On revision 0 a write to 0x406 is ignored and 0x406 reads 0, so a driver that writes
 SETTLE_MIN and reads it back also finds the revision, but CONFIG is the one to rely on. SETTLE_MIN keeps its value
-through a core reset alone and through a register-port reset alone, and is cleared only when both resets are
-asserted together for at least 160 ns, as at power-up. So the driver writes it once after power-up, and again
+through a core reset alone and through a register-port reset alone, and is cleared whenever both resets are
+asserted together, as at power-up. So the driver writes it once after power-up, and again
 after any reset of both, before it sets CONTROL.enable, and a core reset never lets a word leave below the floor
 written last. It can be written with traffic running, and every blanker word after the write's reg_ack carries
 the new floor. With SETTLE_MIN at 0 the blanker words are
