@@ -520,11 +520,14 @@ The steps are below, with the make target of each.
    everything beside timing_gen (runs sm1b to sm1e), 43 nets of about 1 mm and the write enable came up the
    column west of u_md_table, and nine tenths of the detailed router's violations lay in that column. The
    blanker word registers and the 21 drivers of the queue head's settle time stand in that column, where cells
-   fill 80 to 90% of the rows, so settle_min_compare goes 150 um north of the registers and 30 um west of their
+   fill 80 to 90% of the rows, so settle_min_compare goes north of the registers and 30 um west of their
    centre, into rows beside u_md_table that are more than 80% fill (runs/sm2_region_density.txt), with a
-   buffer for each SETTLE_MIN bit there. The compare keeps the arrangement that the spread gives it and
-   is moved as a whole to that point. Three gate copies hang on the clk_core tree tap of the nearest copy of the read-data
-   register's own clock gate, each with seven flops, taken by x once the flops are placed, so the new flops
+   buffer for each SETTLE_MIN bit there. The compare keeps the arrangement that the spread gives it, drawn
+   in to 0.3 of its size about a point 100 um north of the registers (ECO_COMPARE_SCALE, ECO_COMPARE_NORTH),
+   and the access logic is drawn in to 0.2 about the centroid of the field and read-data registers
+   (ECO_ACCESS_SCALE), since the spread pulls its read-back gates north along the SETTLE_MIN nets. The 23
+   new scan flops take the scan enable of the nearest scan flop through a buffer of their own. Three gate
+   copies hang on the clk_core tree tap of the nearest copy of the read-data register's own clock gate, each with seven flops, taken by x once the flops are placed, so the new flops
    arrive as the read-data register's do (3.001 to 3.020 ns at ss on release 1.1). A leaf buffer's net would
    put them 0.44 to 0.56 ns after that leaf's other sinks at ss, past the end of the arrival window. The
    synchronizer's stages take the clock leaf of the nearest ungated scan flop. The ECO splices the flops into
@@ -537,12 +540,19 @@ The steps are below, with the make target of each.
    which the first session writes with the changed nets unwired. The editing session's timing does not follow
    every connection that its edits make through the database: run sm2a found no violation there before the
    route, and a new session on its routed database read -5.2 ns at blk_data. Repair rounds follow release
-   1.1's route ECO order: slew and capacitance net by net on the nets the ECO touched, and after the first
-   route on every net over the slew limit, since split-pin nets come back on new routes; setup in func mode;
-   hold with the test controls free (which covers the new scan steps); then legalization, unwiring of the
-   changed nets and of the split-pin nets, supply pins joined, and a detailed route. A start cell that repair
-   sized up keeps its origin where the sites it needs hold only fillers, and takes its old master back
-   otherwise. Cells made in the database have no supply nets until global_connect.
+   1.1's route ECO order: slew and capacitance net by net on the new nets, and after the first route on every
+   net over the slew limit, since split-pin nets come back on new routes; setup in func mode by sizing new
+   cells only, with every start cell held dont_touch and buffering, cloning and pin swaps off; hold with the
+   test controls free (which covers the new scan steps), where a corner misses the hold margin; then
+   legalization, unwiring of the changed nets and of the split-pin nets, supply pins joined, and a detailed
+   route with the fillers in place. Before the first route the sizing runs on the placement estimate with a
+   margin of 0; after each route it runs in a session of its own on the extraction of the routed wires
+   (eco/settle_min/settle_min_size.tcl) with ECO_SETUP_MARGIN, and its sizes are made in the ECO's session
+   once the incremental global route has started. In the ECO's session, where the placement estimate stands
+   beside the extraction, repair_timing re-estimates each sized cell's nets from placement and judged its own
+   moves wrongly (runs/sm3_settle_min_eco.rst). A cell that repair sized up keeps its origin where the sites
+   it needs hold only fillers; otherwise a start cell takes its old master back and a new cell takes a run of
+   fillers. Cells made in the database have no supply nets until global_connect.
 6. Antenna rounds: a diode beside each pin over the ratio, placed from the pin's own box (an SRAM pin lies far
    from the macro's centre), and a detailed route.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
@@ -556,11 +566,13 @@ setup at blk_data after the route was missed by 0.59 to 5.18 ns at ss and repair
 -----------
 
 The targets of the frozen check were derived before the ECO's first complete run from the mapped ECO logic and
-from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. The mapped logic has 272
-cells (Yosys's counts of settle_min_access and settle_min_compare), to which come the 21 flops, the three gate
-copies, the synchronizer's two stages, OR, mux and tie cell and the 21 buffers before the compare, 322 cells in
-all, and 50 buffers beside the drivers of the request fields, start, access_addr, the two raw resets and
-test_mode. The 21 SETTLE_MIN nets run from the south edge (about y = 45 um) to the compare north of the
+from release 1.1's route ECO, and are the goals of signoff/vsb_sched_settle_min.toml. They were derived again
+before run sm3e, once the buffers beside the queue head's 21 drivers (from run sm2b) and the new flops' scan
+enable buffer (from sm3c) had come in, and before any run had written an edited database. The mapped logic has
+272 cells (Yosys's counts of settle_min_access and settle_min_compare), to which come the 21 flops, the three
+gate copies, the synchronizer's two stages, OR, mux and tie cell, the 21 buffers before the compare and the
+scan enable buffer, 323 cells in all, and 71 buffers beside the drivers of the request fields, start,
+access_addr, the two raw resets, test_mode and the queue head's settle time. The 21 SETTLE_MIN nets run from the south edge (about y = 45 um) to the compare north of the
 blanker word registers (about y = 1,200 um), about 1.3 mm each, and the raw resets and test_mode may cross as
 far, so 24 long nets are counted. Three repair buffers are allowed on each of them and ten hold buffers on the scan splice and the shift
 paths. Release 1.1's final database has 1,678 diodes on 414 nets, about four a repaired net, and four diodes are
@@ -572,8 +584,8 @@ The targets are given below.
 ============== ========== ================================================================================
 Figure         Bound      Derivation
 ============== ========== ================================================================================
-cells_added    at most    322 cells of the change, 50 buffers beside the drivers, 72 repair buffers on the
-               550        24 long nets, 10 hold buffers and 96 diodes
+cells_added    at most    323 cells of the change, 71 buffers beside the drivers, 72 repair buffers on the
+               572        24 long nets, 10 hold buffers and 96 diodes
 cells_removed  0          repair keeps start cells, and only filler cells are removed
 cells_resized  at most 70 one size step for each start cell that drives a net the change loads: 21 field
                           data, 12 field address, 1 field write and 1 start, 12 access_addr, the two raw

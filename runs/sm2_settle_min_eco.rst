@@ -162,3 +162,12 @@ sm2g        1,862            5,384         17            -0.609           Tcl er
 - The Tcl error at the end of sm2g's round 3 is not located.
 - The targets of the frozen figures are likely missed: 107 repair buffers against 72 and 50 to 150 start cells
   kept at a larger size against 70.
+
+5 Later reading
+===============
+
+Runs sm3a to sm3d (runs/sm3_settle_min_eco.rst) showed that the "start cells that repair resized" of sections 2
+and 4 were fillers, made again under start fillers' names by the detailed route step's filler placement, and
+that this placement put back about 1,100 of some 317,000 fillers, so that later cells found no room. Repair
+had not sized up hundreds of start cells; the worsening after the second route came from sizing on the
+estimating path, which re-estimates each sized cell's nets from placement.

@@ -67,6 +67,7 @@ ECO_SETTINGS = \
   ECO_COMPARE_NORTH=100 \
   ECO_COMPARE_SCALE=0.3 \
   ECO_COMPARE_SHARE=0.35 \
+  ECO_ACCESS_SCALE=0.2 \
   ECO_GATE=sky130_fd_sc_hd__sdlclkp_4 \
   ECO_GATE_COPIES=3 \
   ECO_BIN_SHARE=0.12 \
@@ -75,7 +76,10 @@ ECO_SETTINGS = \
   ECO_MUX=sky130_fd_sc_hd__mux2_1 \
   ECO_TIE=sky130_fd_sc_hd__conb_1 \
   ECO_CLOCK_GATE='u_csr/u_read_gate.u_cell*' \
-  ECO_DIODE=sky130_fd_sc_hd__diode_2
+  ECO_DIODE=sky130_fd_sc_hd__diode_2 \
+  ECO_PREROUTE_SETUP_MARGIN=0 \
+  ECO_LOCAL_SITES=12 \
+  ECO_REPAIR_ROUNDS=4
 
 ECO_STAGE_HASH = $(call text_hash,$(ECO_HASH_INPUTS) $(ECO_SETTINGS))
 

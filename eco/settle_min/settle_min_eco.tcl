@@ -215,17 +215,28 @@ eco_connect $floor_mux X $floor_reset
 
 puts "ECO: SETTLE_MIN reset synchronizer on clock leaf [$floor_leaf getName]"
 
+# The 23 new scan flops take the scan enable of the nearest scan flop through
+# a buffer of their own. In run sm3a the 21 SETTLE_MIN flops hung on that
+# flop's net directly and read 1.03 ns at their SCE pins after the route, and
+# the synchronizer's two stages had no scan enable at all.
 set scan_flops [eco_cells_with_pin sky130_fd_sc_hd__sdfr* SCE]
+set neighbour [eco_nearest $scan_flops $flop_point]
+set scan_enable_buffer [eco_new_inst $::env(ECO_BUFFER) eco_settle_scan_enable $flop_point]
+set scan_enable [eco_new_net eco_settle_scan_enable_net]
+eco_connect $scan_enable_buffer A [eco_pin_net $neighbour SCE]
+eco_connect $scan_enable_buffer X $scan_enable
+foreach flop $floor_stages {
+    eco_connect $flop SCE $scan_enable
+}
 set settle_flops {}
 set settle_nets {}
 for {set bit 0} {$bit < $bits} {incr bit} {
     set flop [eco_new_inst $::env(ECO_FLOP) [eco_bit_name u_csr/settle_min $bit \$_DFF_PN0_] $flop_point]
     set net [eco_new_net [eco_bit_name u_csr/settle_min $bit]]
-    set neighbour [eco_nearest $scan_flops $flop_point]
     eco_connect $flop D [lindex $field_wdata $bit]
     eco_connect $flop Q $net
     eco_connect $flop RESET_B $floor_reset
-    eco_connect $flop SCE [eco_pin_net $neighbour SCE]
+    eco_connect $flop SCE $scan_enable
     lappend settle_flops $flop
     lappend settle_nets $net
 }
@@ -316,13 +327,14 @@ eco_spread [concat $::eco_logic_cells $gates] 20
 # 160 um. It keeps the arrangement that the spread gives it, drawn in by
 # ECO_COMPARE_SCALE about its point: in run sm2a, moved whole, its chain of
 # nand gates drove 30 to 40 fF a stage and the compare took 6.5 ns at ss.
-lassign [eco_centroid $compare_cells] spread_x spread_y
-lassign $compare_point compare_x compare_y
-foreach inst $compare_cells {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {round($compare_x + ($x - $spread_x) * $::env(ECO_COMPARE_SCALE))}] \
-        [expr {round($compare_y + ($y - $spread_y) * $::env(ECO_COMPARE_SCALE))}]
-}
+eco_draw_in $compare_cells $compare_point $::env(ECO_COMPARE_SCALE)
+
+# The spread also draws the read-back gates north along the SETTLE_MIN nets
+# to the compare: in run sm3a the access logic stood between y = 37 and
+# 545 um, up to 500 um from the read-data register, and its nets read up to
+# 2.7 ns of slew after the route. It is drawn in by ECO_ACCESS_SCALE about the
+# centroid of the field and read-data registers.
+eco_draw_in $access_cells $flop_point $::env(ECO_ACCESS_SCALE)
 eco_place_new
 
 # Once the flops have their places, each copy takes the flops of one part

@@ -38,6 +38,10 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set start_count [array size ::eco_start]
+array set ::eco_start_net {}
+foreach net [[[$start_db getChip] getBlock] getNets] {
+    set ::eco_start_net([$net getName]) 1
+}
 odb::dbDatabase_destroy $start_db
 
 # The new cells were legalized in the editing session
@@ -48,6 +52,44 @@ foreach inst [eco_unplaced_new] {
 
 set spef_stem 5_4_eco_before
 global_route -start_incremental
+
+# The nets that the editing session made or unwired changed in another
+# session, so the incremental global route does not know them, gave them no
+# guides, and the detailed router left them without wires: after run sm3h's
+# first route 283 new nets had none (174 in the compare, 41 tap nets, the 21
+# receiver nets, 17 of word_settle and 11 of read_next), and the extraction
+# had nothing for them. Each such net has one pin taken off and put back once
+# the incremental global route has started, which marks it for that route.
+set marked 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms] || [llength $iterms] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    # A pin of a cell that is not dont_touch, where the net has one; holds on
+    # the net and the cell are lifted for the moment
+    set iterm [lindex $iterms 0]
+    foreach candidate $iterms {
+        if {![[$candidate getInst] isDoNotTouch]} {
+            set iterm $candidate
+            break
+        }
+    }
+    set inst [$iterm getInst]
+    set held_net [$net isDoNotTouch]
+    set held_inst [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $held_net
+    $inst setDoNotTouch $held_inst
+    incr marked
+}
+puts "ECO: $marked nets without wires marked for the incremental global route"
 set pins_before [net_pins]
 
 # ----------------------------------------------------------------------------
@@ -66,10 +108,18 @@ proc estimate_under_extraction {spef_stem} {
         read_spef -corner $corner $::env(RESULTS_DIR)/${spef_stem}_$corner.spef
     }
 }
+# Only new nets are repaired here. A start net that the ECO touched gained one
+# load beside its driver (a tap buffer, or the new flops' scan enable
+# buffer), and met its limits before. Of the 93 wire buffers after run
+# sm3a's first round, 65 stood on the SETTLE_MIN nets and 17 on read_next,
+# and 11 on start nets in u_window, u_loop and u_timing or nets split from
+# them. A start net over a limit after the route is repaired by
+# repair_slew_nets.
 proc repair_touched_nets {} {
     set repaired 0
     foreach net [lsort -unique $::eco_touched_nets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
+            || [info exists ::eco_start_net([$net getName])]} {
             continue
         }
         set sta_net [sta::find_net [$net getName]]
@@ -86,13 +136,107 @@ proc repair_touched_nets {} {
 }
 set test_ports [get_ports {scan_en test_mode}]
 
-# The detailed router runs with the fillers taken out, as in release 1.1's
-# route ECO, and they go back after it so that later cells find their runs.
-# Taking them out did not change the first pass (runs sm1d and sm1e).
+# Setup repair sizes new cells only: the change may resize at most 70 start
+# cells (the frozen figures' targets), and a start cell sized up keeps its
+# place only where fillers lie beside it. Start cells are held dont_touch for the
+# call, and buffering, cloning and pin swaps are off, since a rebuffer in
+# front of a held cell stops the stage (ODB-0370, run sm2f). On sm2g's routed
+# database with its extraction, this sizing took blk_data from -0.609 to
+# +0.005 ns with 13 cells (runs/sm3_sizing_probe.txt). This procedure sizes
+# before the first route, on the estimate, with the margin
+# ECO_PREROUTE_SETUP_MARGIN, 0: with 0.5, sizing on the
+# new nets' placement estimate took blk_data from +0.039 to about -0.5 ns on
+# that estimate, and the first route then read -1.605 and -0.959 ns (runs
+# sm3a and sm3b, against -0.609 without it in sm2g).
+proc repair_new_cells {margin} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[info exists ::eco_start([$inst getName])] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set failed [catch {repair_timing_estimated -setup -setup_margin $margin -repair_tns 100 \
+                           -skip_buffering -skip_gate_cloning -skip_pin_swap} message options]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+}
+
+# Hold repair runs only where a corner misses the hold margin: release 1.1's
+# hold at ff is 0.094 ns, and the ECO's runs sm2a to sm2h kept it.
+proc hold_needs_repair {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9 < $::env(ECO_HOLD_MARGIN)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The detailed router runs with the fillers in place, so that later cells
+# find their runs. Taking them out did not change the first pass (runs sm1d
+# and sm1e), and putting them back in this session placed 1,080 of about
+# 317,000 (runs sm2c to sm3d), since the placer's grid still held the removed
+# ones; every later cell then searched a block without fillers.
 proc eco_route {} {
-    remove_fillers
     route_detailed
-    filler_placement $::env(FILL_CELLS)
+    if {![design_is_routed -verbose]} {
+        error "ECO: the detailed route left nets without wires"
+    }
+}
+
+# After a detailed route, new cells are sized on the extraction of the routed
+# wires in a session of its own (settle_min_size.tcl), before the incremental
+# global route starts. In this session, where the placement estimate stands
+# beside the extraction, repair_timing re-estimated the nets of each cell it
+# sized from placement and judged its moves wrongly (runs sm3c to sm3e: from
+# -0.346 to -0.589, -0.476 to -0.472 and -0.428 to -0.671 ns on this
+# session's figures). The sizes found are made here once the incremental
+# global route has started, so that it reroutes the nets of the sized cells.
+proc size_new_cells_routed {spef_stem} {
+    set database $::env(RESULTS_DIR)/5_4_eco_size.odb
+    set cells $::env(RESULTS_DIR)/5_4_eco_size_cells.txt
+    set out $::env(RESULTS_DIR)/5_4_eco_size_masters.txt
+    file delete $out
+    write_db $database
+    set stream [open $cells w]
+    foreach inst [eco_unplaced_new] {
+        puts $stream [$inst getName]
+    }
+    close $stream
+    set ::env(ECO_SIZE_DB) $database
+    set ::env(ECO_SIZE_SPEF) $::env(RESULTS_DIR)/$spef_stem
+    set ::env(ECO_SIZE_CELLS) $cells
+    set ::env(ECO_SIZE_OUT) $out
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        [file join $::eco_dir settle_min_size.tcl] >& $::env(LOG_DIR)/${spef_stem}_size.log
+    file delete $database
+    if {![file isfile $out]} {
+        error "ECO: the sizing session wrote no $out"
+    }
+    set stream [open $out]
+    set sized {}
+    foreach line [split [string trim [read $stream]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+            error "ECO: unparsed line of $out: $line"
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "ECO: $out names $name or $master_name, which is not in the database"
+        }
+        lappend sized $inst $master
+    }
+    close $stream
+    puts "ECO: [expr {[llength $sized] / 2}] new cells sized on the extraction of the routed wires"
+    return $sized
 }
 
 for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repair_round} {
@@ -104,7 +248,14 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
             break
         }
         set pins_before [net_pins]
+        set sized [size_new_cells_routed $spef_stem]
         global_route -start_incremental
+        foreach {inst master} $sized {
+            $inst swapMaster $master
+        }
+        # The swaps leave the nets of the sized cells with their parasitics
+        # invalid, which stops the next resizer command (EST-0104, run sm3f)
+        estimate_under_extraction $spef_stem
     } else {
         estimate_under_extraction $spef_stem
     }
@@ -115,10 +266,14 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
     }
     estimate_under_extraction $spef_stem
 
-    set_case_analysis 0 $test_ports
-    repair_timing_estimated -setup -setup_margin 0 -repair_tns 100
-    unset_case_analysis $test_ports
-    repair_timing_estimated -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$repair_round == 1} {
+        set_case_analysis 0 $test_ports
+        repair_new_cells $::env(ECO_PREROUTE_SETUP_MARGIN)
+        unset_case_analysis $test_ports
+    }
+    if {[hold_needs_repair]} {
+        repair_timing_estimated -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
 
     eco_settle_resized $start_masters
     eco_place_new
@@ -181,7 +336,7 @@ while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
 }
 set antenna_nets [llength [lsort -unique [lmap violation $violations {lindex $violation 0}]]]
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     error "ECO: the design has unrouted nets"
 }
 

@@ -261,6 +261,17 @@ proc eco_spread {insts passes} {
     }
 }
 
+# Cells keep the arrangement that the spread gave them, drawn in by a scale
+# about a point
+proc eco_draw_in {insts point scale} {
+    lassign [eco_centroid $insts] spread_x spread_y
+    lassign $point x0 y0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($x0 + ($x - $spread_x) * $scale)}] [expr {round($y0 + ($y - $spread_y) * $scale)}]
+    }
+}
+
 proc eco_is_fill {inst} {
     return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
 }
@@ -318,7 +329,27 @@ proc eco_clear_fill {insts} {
 
         # Where the share leaves no run within 400 um, as for a cell that repair
         # sized up in the south channel in run sm2h, the share is lifted for it.
-        foreach limit [list [expr {$share * $bin * $bin}] inf] {
+        # Where even that finds none, as for buffers that repair put far from
+        # any row (runs sm3a and sm3b), the search starts again from the
+        # middle of the cells that the new cell shares nets with.
+        set tries [list [list [expr {$share * $bin * $bin}] $px $py] [list inf $px $py]]
+        set others {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend others [$other getInst]
+                }
+            }
+        }
+        if {[llength $others]} {
+            lappend tries [list inf {*}[eco_centroid $others]]
+        }
+        foreach try $tries {
+            lassign $try limit px py
             for {set ring 0} {$ring <= 20 && $best eq ""} {incr ring} {
                 for {set bx [expr {$px / $bin - $ring}]} {$bx <= $px / $bin + $ring} {incr bx} {
                     for {set by [expr {$py / $bin - $ring}]} {$by <= $py / $bin + $ring} {incr by} {
@@ -348,7 +379,7 @@ proc eco_clear_fill {insts} {
             if {$best ne ""} {
                 break
             }
-            puts "ECO: no run of fillers within 400 um and the bin share for [$inst getName], share lifted"
+            puts "ECO: no run of fillers within 400 um of ([expr {$px / 1000}], [expr {$py / 1000}]) with bin share $limit for [$inst getName]"
         }
         if {$best eq ""} {
             error "ECO: no run of fillers for [$inst getName] within 400 um"
@@ -452,17 +483,27 @@ proc eco_unplaced_new {} {
     return $cells
 }
 
-# A start cell that repair sized up keeps its origin where the sites that
-# its new width needs, and one more, hold only fillers: those go. Where a
-# cell stands in the way, the old master comes back, so that no start cell
-# moves. Instances are binned by 20 um for the search.
+# A cell that repair sized up keeps its origin where the sites that its new
+# width needs, and one more (one each side for a new cell), hold only
+# fillers: those go. Where a cell stands in the way, a start cell takes its
+# old master back, so that no start cell moves, and a new cell is left to
+# eco_place_new. The cells and their masters before repair are given by
+# name. Instances are binned by 20 um for the search.
 proc eco_settle_resized {masters} {
     set block [ord::get_db_block]
+    set ::eco_grow_kept {}
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set bin [expr {20 * $dbu}]
+    # Fillers are left out: the detailed route's filler placement makes new
+    # ones, some with a start filler's name and another width, which runs
+    # sm2c to sm3b counted here as 300 to 380 resized start cells and swapped
+    # back onto their neighbours.
     set grown {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        if {[eco_is_fill $inst] || ([dict exists $masters $name] && [dict get $masters $name] in $::env(FILL_CELLS))} {
+            continue
+        }
         if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
             lappend grown $inst
         }
@@ -483,7 +524,8 @@ proc eco_settle_resized {masters} {
         set name [$inst getName]
         set old [[ord::get_db] findMaster [dict get $masters $name]]
         set box [$inst getBBox]
-        set x_low [$box xMin]
+        # A new cell keeps a clear site on each side, as in legalization
+        set x_low [expr {[info exists ::eco_start($name)] ? [$box xMin] : [$box xMin] - 460}]
         set x_high [expr {[$box xMax] + 460}]
         set y_low [$box yMin]
         set y_high [$box yMax]
@@ -513,17 +555,21 @@ proc eco_settle_resized {masters} {
             }
         }
         if {$blocked} {
-            $inst swapMaster $old
-            incr reverted
+            if {[info exists ::eco_start($name)]} {
+                $inst swapMaster $old
+                incr reverted
+            }
             continue
         }
+        lappend ::eco_grow_kept $inst
         foreach filler $fillers {
             odb::dbInst_destroy $filler
             incr ::eco_fill_removed
         }
         incr kept
     }
-    puts "ECO: of [llength $grown] start cells that repair resized, $kept keep their origin and $reverted are restored"
+    puts "ECO: of [llength $grown] cells that repair resized, $kept keep their origin, $reverted start cells are restored\
+          and [expr {[llength $grown] - $kept - $reverted}] new cells go to a run of fillers"
     if {$reverted} {
         sta::delays_invalid
     }
@@ -531,21 +577,87 @@ proc eco_settle_resized {masters} {
 
 # New cells that are not yet legal get room and are legalized
 proc eco_place_new {} {
+    # A new cell that repair sized up keeps its place where the fillers
+    # beside it give the room, as a start cell does, so that the wires that
+    # repair counted on stay. Where a cell stands in the way, the fillers of
+    # its row within ECO_LOCAL_SITES of it go, and legalization moves it the
+    # few sites that it needs: in run sm3g, 17 and 18 of 35 sized cells went
+    # to runs of fillers elsewhere, and setup after the next route read
+    # -0.413 ns where the sizing had counted on +0.038 ns. Other new cells
+    # find a run of fillers.
+    set masters [dict create]
+    foreach inst [eco_unplaced_new] {
+        set name [$inst getName]
+        if {[info exists ::eco_legal($name)] && [lindex $::eco_legal($name) 0] eq [$inst getLocation]} {
+            dict set masters $name [lindex $::eco_legal($name) 1]
+        }
+    }
+    set local {}
+    if {[dict size $masters]} {
+        eco_settle_resized $masters
+        foreach inst $::eco_grow_kept {
+            set ::eco_legal([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
+        dict for {name master} $masters {
+            set inst [[ord::get_db_block] findInst $name]
+            if {[[$inst getMaster] getName] ne $master && [lsearch -exact $::eco_grow_kept $inst] < 0} {
+                lappend local $inst
+            }
+        }
+        if {[llength $local]} {
+            eco_clear_rows $local
+        }
+    }
     set pending {}
     foreach inst [eco_unplaced_new] {
         set place [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {![info exists ::eco_legal([$inst getName])] || $::eco_legal([$inst getName]) ne $place} {
+        if {(![info exists ::eco_legal([$inst getName])] || $::eco_legal([$inst getName]) ne $place)
+            && [lsearch -exact $local $inst] < 0} {
             lappend pending $inst
         }
     }
-    if {![llength $pending]} {
+    if {![llength $pending] && ![llength $local]} {
         return
     }
-    eco_clear_fill $pending
+    if {[llength $pending]} {
+        eco_clear_fill $pending
+    }
     eco_legalize
     foreach inst [eco_unplaced_new] {
         set ::eco_legal([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+    if {[llength $local]} {
+        puts "ECO: [llength $local] sized new cells legalized within [expr {$::env(ECO_LOCAL_SITES)}] sites of their place"
+    }
+}
+
+# The fillers of each cell's row within ECO_LOCAL_SITES sites of it, on
+# either side, are removed.
+proc eco_clear_rows {insts} {
+    set reach [expr {$::env(ECO_LOCAL_SITES) * 460}]
+    set windows [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        dict lappend windows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+    set removed 0
+    foreach other [[ord::get_db_block] getInsts] {
+        if {![eco_is_fill $other]} {
+            continue
+        }
+        set box [$other getBBox]
+        if {![dict exists $windows [$box yMin]]} {
+            continue
+        }
+        foreach window [dict get $windows [$box yMin]] {
+            if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
+                odb::dbInst_destroy $other
+                incr removed
+                break
+            }
+        }
+    }
+    set ::eco_fill_removed [expr {$::eco_fill_removed + $removed}]
 }
 
 # ----------------------------------------------------------------------------
