@@ -51,45 +51,19 @@ foreach inst [eco_unplaced_new] {
 
 
 set spef_stem 5_4_eco_before
-global_route -start_incremental
 
 # The nets that the editing session made or unwired changed in another
-# session, so the incremental global route does not know them, gave them no
-# guides, and the detailed router left them without wires: after run sm3h's
-# first route 283 new nets had none (174 in the compare, 41 tap nets, the 21
-# receiver nets, 17 of word_settle and 11 of read_next), and the extraction
-# had nothing for them. Each such net has one pin taken off and put back once
-# the incremental global route has started, which marks it for that route.
-set marked 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-        continue
-    }
-    set iterms [$net getITerms]
-    if {![llength $iterms] || [llength $iterms] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    # A pin of a cell that is not dont_touch, where the net has one; holds on
-    # the net and the cell are lifted for the moment
-    set iterm [lindex $iterms 0]
-    foreach candidate $iterms {
-        if {![[$candidate getInst] isDoNotTouch]} {
-            set iterm $candidate
-            break
-        }
-    }
-    set inst [$iterm getInst]
-    set held_net [$net isDoNotTouch]
-    set held_inst [$inst isDoNotTouch]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $held_net
-    $inst setDoNotTouch $held_inst
-    incr marked
-}
-puts "ECO: $marked nets without wires marked for the incremental global route"
+# session, so an incremental global route started here does not know them:
+# after run sm3h's first route 283 new nets had no wires (174 in the compare,
+# 41 tap nets, the 21 receiver nets, 17 of word_settle and 11 of read_next),
+# and the extraction had nothing for them. Taking a pin of each off and
+# putting it back after the start did not change that (run sm3i). A global
+# route of the edited database gives them guides: on sm3i's edited database
+# it took 12 s, reported 99,567 um of wire, far less than the block has, and
+# gave guides to all 275 nets of the compare, taps and receivers that had
+# none. The incremental route starts from it.
+global_route -allow_congestion -verbose
+global_route -start_incremental
 set pins_before [net_pins]
 
 # ----------------------------------------------------------------------------

@@ -187,6 +187,7 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `ODB=... SPEF_SLOW=... SPEF_FAST=... OUT=... openroad -exit scripts/eco_region.tcl` | setup slack at blk_data and the read-data register, clock arrivals and leaves around timing_gen, nearest scan chains and free area, at ss and ff |
 | `openroad -python -exit scripts/eco_picture.py START FINAL PNG` | the region that an ECO changed, with its new cells and rerouted wires |
 | `ODB=... BOX="x0 y0 x1 y1" BIN=... openroad -exit scripts/eco_density.tcl` | routed wire by layer, cell and fill area of a region by square bins |
+| `make -C $FLOW_HOME ... FLOW_VARIANT=settle_min run RUN_SCRIPT=$PWD/scripts/eco_sizing_probe.tcl PROBE_DB=... PROBE_SPEF=...` | setup sizing of the ECO's new cells alone on a routed database and its extraction, with every start cell held (the script's header gives the full command) |
 
 ## Contents
 
