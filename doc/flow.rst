@@ -537,7 +537,11 @@ The steps are below, with the make target of each.
    giving up more than 12% of its area (ECO_BIN_SHARE). Legalization runs with every start cell locked, and a
    legalization that would move a start cell stops the stage.
 5. Repair and routing run in a second session (eco/settle_min/settle_min_route.tcl) on the edited database,
-   which the first session writes with the changed nets unwired. The editing session's timing does not follow
+   which the first session writes with the changed nets unwired. That session starts with a global route of
+   the edited database, which gives guides to the nets without wires, and then starts its incremental global
+   route: an incremental route started there alone does not know the nets that the first session made, and
+   the detailed router left them without wires. Each detailed route is followed by a check that every net
+   has wires. The editing session's timing does not follow
    every connection that its edits make through the database: run sm2a found no violation there before the
    route, and a new session on its routed database read -5.2 ns at blk_data. Repair rounds follow release
    1.1's route ECO order: slew and capacitance net by net on the new nets, and after the first route on every
@@ -558,9 +562,13 @@ The steps are below, with the make target of each.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
-The stage has not yet run through. With the logic split by place every detailed route came out clean, but
-setup at blk_data after the route was missed by 0.59 to 5.18 ns at ss and repair did not converge
-(runs/sm2_settle_min_eco.rst), so no run has yet ended with an edited database that meets timing.
+The stage has not yet run through. Until run sm3j, the nets that the editing session made had no global route
+in the repair session, and 283 of them were left without wires by every detailed route, so the after-route
+figures of runs sm2a to sm3h are not those of a routed ECO (runs/sm3_settle_min_eco.rst). With every net
+routed (sm3j), setup at blk_data after the first route read -2.685 ns at ss, since each stage of the compare
+drives 11 to 44 fF of routed wire, and sizing the new cells alone on that extraction reached -0.586 ns; after
+the next route the same steps read -1.469 ns (sm3l). No run has yet ended with an edited database that meets
+timing.
 
 8.2 Targets
 -----------

@@ -51,3 +51,15 @@ sm2e,2139a58 as sm2c with start cells dont_touch during timing repair (uncommitt
 sm2f,2139a58 as sm2e in a clone (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2e, compare 60 um north; after-route -1.147 ns with 94 slew pins; setup repair stopped (ODB-0370 rebuffering in front of a dont_touch start cell)",-1.147,-12.569,0.442,,0,,,sm2_settle_min_eco.rst
 sm2g,35dfdae,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compare 100 um north, slew repair of every net, diodes from their pin; routes clean (first 17 passes); -0.609 ns after the first route, -1.796 ns after the second (303 of 353 resized start cells restored); stopped on a Tcl error after round 3's repair",-1.796,-29.371,0.447,,0,,,sm2_settle_min_eco.rst
 sm2h,35dfdae in a clone with the compare 60 um north,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2g, compare 60 um north; -1.147 ns after the first route; stopped in round 2, no fillers within 400 um under the bin share for a new cell that repair sized up",-1.147,-12.569,0.442,,0,,,sm2_settle_min_eco.rst
+sm3a,0826acb with the sm3 changes and the select at the registers (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in three modules mapped for 2 ns","settle floor ECO, sizing of new cells only with 0.5 ns margin before the route; 283 new nets left unrouted by the route (found in sm3h), so its after-route figures do not stand; stopped, no fillers for a wire buffer",,,,,0,,,sm3_settle_min_eco.rst
+sm3b,0826acb with sizing of new cells only (uncommitted) in a clone,7,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm2g with sizing of new cells only at 0.5 ns margin before the route; new nets left unrouted, figures do not stand; stopped, no fillers for a hold buffer",,,,,0,,,sm3_settle_min_eco.rst
+sm3c,0826acb with the access logic drawn in (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, access logic drawn in to 0.2, scan enable buffer, margin 0 before the route; new nets left unrouted, figures do not stand; stopped, no fillers (the route step put back 1,080 of 317,000)",,,,,0,,,sm3_settle_min_eco.rst
+sm3d,0826acb as sm3c with the compare drawn in to 0.2 (uncommitted) in a clone,7,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm3c, compare scale 0.2; new nets left unrouted, figures do not stand; stopped, no fillers for a wire buffer",,,,,0,,,sm3_settle_min_eco.rst
+sm3e,0826acb as sm3c routing with fillers in place (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, sizing after the route in the ECO's session read its own moves as a loss; new nets left unrouted; stopped by hand",,,,,0,,,sm3_settle_min_eco.rst
+sm3f,0826acb as sm3e with the sizing session (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, sizing in a session of its own; new nets left unrouted; stopped on EST-0104 after the swaps",,,,,0,,,sm3_settle_min_eco.rst
+sm3g,0826acb as sm3f with the extraction read again (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO through every round and both antenna rounds, routes clean; stopped on its check for nets without wires (283 new nets unrouted)",,,,,0,,,sm3_settle_min_eco.rst
+sm3h,0826acb as sm3g with sized cells legalized in place and four rounds (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO; 283 new nets found unrouted in its first routed database; stopped by hand",,,,,0,,,sm3_settle_min_eco.rst
+sm3i,9af4387,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO; the same 283 nets left without wires; stopped by the check after the first detailed route",,,,,0,,,sm3_settle_min_eco.rst
+sm3j,cb3aef3,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO with a global route of the edited database: first route with every net routed, clean after 12 passes; -2.685 ns at ss with 66 slew pins; the sizing session stopped with a segmentation fault",-2.685,-48.311,0.442,,0,,,sm3_settle_min_eco.rst
+sm3k,cb3aef3 with the sizing session run as on an unrouted design and the compare drawn in to 0.15 at share 1.0 (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO, compact compare; -2.524 ns after the first route with 90 slew pins, -0.595 ns in the sizing session; the incremental global route of round 2 stopped on congestion (GRT-0232)",-2.524,-45.710,0.437,,0,,,sm3_settle_min_eco.rst
+sm3l,cb3aef3 with the sizing session run as on an unrouted design (uncommitted) in a clone,7,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm3j: -2.881 ns after the first route, -0.612 ns in the sizing session, -1.469 ns after the second route (26 slew pins), -1.346 ns in the next sizing; stopped",-1.469,-28.092,0.441,,0,,,sm3_settle_min_eco.rst

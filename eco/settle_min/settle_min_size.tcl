@@ -58,8 +58,20 @@ foreach inst [$block getInsts] {
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "settle_min_size: worst setup slack before [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+# On a database whose every net has wires, repair_timing re-estimates the nets
+# it changes through the incremental global router, which this session has
+# not started, and it stopped there with a segmentation fault in
+# GlobalRouter::addDirtyNet (run sm3j). It runs as on a design that is not
+# routed, and with no placement estimate made, each sized cell's nets keep
+# their extraction.
+rename ::design_is_routed ::design_is_routed_checked
+proc ::design_is_routed {args} {
+    return 0
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+rename ::design_is_routed {}
+rename ::design_is_routed_checked ::design_is_routed
 puts "settle_min_size: worst setup slack after [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
 
 set stream [open $::env(ECO_SIZE_OUT) w]

@@ -18,19 +18,22 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 
 Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
 release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
-It is not made and not signed off: the ECO's detailed route now converges, but setup at blk_data after the route
-is missed and repair does not converge, so no run has ended with an edited database, and neither the ECO's
-sign-off run nor the project's own checks on it have been run.
+It is not made and not signed off: with every net of the ECO routed (run sm3j), setup at blk_data after the
+first detailed route misses by 2.685 ns at ss, so no run has ended with an edited database, and neither the
+ECO's sign-off run nor the project's own checks on it have been run. The figures in this section come from
+the stage logs and probes of runs sm3a to sm3l on commits 0826acb, 9af4387 and cb3aef3, some with changes
+that the next commit holds (runs.csv, runs/sm3_settle_min_eco.rst).
 
 ### Release 1.2: what has landed
 
 - Revision 1 in the specification (section 9) and the interface (sections 5, 7, 7.1, 8 and 9): the register,
   the revision in CONFIG bits 7:4, the landing edge of every access and the state a read returns, and the
-  resets. SETTLE_MIN is kept through a core reset alone and a register-port reset alone and cleared only when
+  resets. SETTLE_MIN is kept through a core reset alone and a register-port reset alone and cleared whenever
   both resets are asserted together, as at power-up, through a reset synchronizer of its own, so that no
   reset lets a blanker word leave below the floor written last. The design review has rows ECO-1 to ECO-8;
-  their covering runs on the edited database are still to be made. The integration notes (section 10) say how
-  software tells the revisions apart and when the driver writes SETTLE_MIN.
+  their covering runs on the edited database are still to be made. The integration notes say where the
+  resets are described that overlapping resets are held together for at least 160 ns (section 5), how
+  software tells the revisions apart and when the driver writes SETTLE_MIN (section 10).
 - eco/settle_min/: the RTL patch (csr, timing_gen, vsb_sched) and the patch to the model, bench and cases, which
   make applies to a copy in build/settle_min (rtl/ and tb/ stay as the lock has them). The patched bench was
   written from the revised interface. Its twelve runs pass on the patched RTL: the ten of release 1.1 with only
@@ -38,42 +41,44 @@ sign-off run nor the project's own checks on it have been run.
   and acknowledged before eleven core resets alone among its SETTLE_MIN writes and checks every blanker word
   against the floor written last (it fails on the previous RTL patch, which cleared the floor on a core reset).
   `make settle-min-function` passes: lock, design, bench, coverage (lines 99.5%, branches 98.8%) and mutants
-  (28 of 30, control 20 of 20), on the tree of commit 2139a58.
+  (28 of 30, control 20 of 20), on the tree of commit 2139a58, whose RTL and bench patches are unchanged since.
 - The synthesis of the patched copy with release 1.1's settings (`make settle-min-synth`), the equivalence
   reference (doc/flow.rst, section 8.1).
 - The ECO stage (`make settle-min-eco`): eco/settle_min/settle_min_eco.tcl edits and places on a copy of release
-  1.1's final database, and eco/settle_min/settle_min_route.tcl repairs and routes in a session of its own.
-  The write decode, read-back, flops and reset synchronizer sit beside the register port at the south edge and
-  the compare north of the blanker word registers, so that only the 21 SETTLE_MIN nets cross the block
-  (doc/flow.rst, section 8.1). Its sign-off configuration signoff/vsb_sched_settle_min.toml has the [frozen]
-  table on release 1.1's final database and the targets of its frozen figures, derived again from the mapped
-  logic before run sm2a (doc/flow.rst, section 8.2). The region's density before the patch is
-  runs/sm2_region_density.txt (scripts/eco_density.tcl), and the runs are recorded in runs/sm1_settle_min_eco.rst
-  and runs/sm2_settle_min_eco.rst.
-- Release 1.1 rebuilt from a clean checkout of commit 5884c66 with an empty build folder in this session: every
-  route ECO result line as release11, `make signoff-base SIGNOFF_ARGS=--record` passed (SIGNOFF PASS, 28 passed,
-  and every project check) with runs/signoff.csv unchanged, and `signoff run signoff/vsb_sched.toml --release`
-  gave SIGNOFF PASS (29 passed).
+  1.1's final database, and eco/settle_min/settle_min_route.tcl global-routes the edited database and then
+  repairs and routes in rounds, with setup sized on new cells only, after each route in a session of its own
+  on the routed extraction (eco/settle_min/settle_min_size.tcl). The write decode, read-back, flops and reset
+  synchronizer sit beside the register port at the south edge and the compare north of the blanker word
+  registers, so that only the 21 SETTLE_MIN nets cross the block (doc/flow.rst, section 8.1). Its sign-off
+  configuration signoff/vsb_sched_settle_min.toml has the [frozen] table on release 1.1's final database and
+  the targets of its frozen figures, derived again before run sm3e (doc/flow.rst, section 8.2). The runs are
+  recorded in runs/sm1_settle_min_eco.rst, runs/sm2_settle_min_eco.rst and runs/sm3_settle_min_eco.rst.
+- Four faults of the stage found and mended in sm3: the nets made in the editing session had no global route
+  in the repair session, so 283 of them were left without wires by every detailed route and the after-route
+  figures of runs sm2a to sm3h do not stand; the filler placement after each route put back about 1,100 of
+  317,000 fillers, and its new fillers were counted as resized start cells; sizing on the estimating path
+  re-estimated each sized cell's nets from placement; and the access logic was spread up to 500 um north.
+  The floor synchronizer's two scan flops had no scan enable; the new flops now take one through a buffer.
+- Release 1.1 rebuilt from a clean checkout of commit 5884c66 with an empty build folder in an earlier session:
+  every route ECO result line as release11, `make signoff-base SIGNOFF_ARGS=--record` passed (SIGNOFF PASS, 28
+  passed, and every project check) with runs/signoff.csv unchanged, and `signoff run signoff/vsb_sched.toml
+  --release` gave SIGNOFF PASS (29 passed).
 
 ### Release 1.2: what is open
 
-- Setup after the ECO's route. Runs sm2a to sm2h routed clean in ten to seventeen passes (first pass 4,600 to
-  5,400 violations, against 20,322 for sm1b and 4,791 for release 1.1's own route ECO), but the extraction
-  after the first route read setup at blk_data between -0.59 and -5.18 ns at ss, and repair in the later
-  rounds made it worse (sm2g: -0.609, then -1.796 ns), since it sizes up hundreds of start cells and the ECO
-  restores those that cannot keep their place. Holding start cells dont_touch stopped setup repair with
-  ODB-0370 (sm2f). Each run also ended early on a fault of the stage's own code, three of them mended and the
-  last, a Tcl error after sm2g's round 3 repair, not yet located (runs/sm2_settle_min_eco.rst, section 4).
+- Setup after the ECO's route. With every net routed (sm3j), setup at blk_data read -2.685 ns at ss after the
+  first route, with 66 pins over the slew limit: each stage of the compare drives 11 to 44 fF of routed wire,
+  and the compare takes 4.9 ns from the queue head's tap to the D pin, where about 3.0 ns are free. Sizing
+  the new cells on that extraction reached -0.586 ns (109 cells), but after the next route the same steps
+  read -1.469 ns and then -1.346 ns (sm3l). Drawing the compare in to 58 by 76 um (sm3k) left its stages at 10
+  to 31 fF and stopped the incremental global route on congestion. Not tried: a compare mapped against its
+  routed loads, buffering its long nets, and an RTL patch that takes the compare off the queue head's path
+  into blk_data (runs/sm3_settle_min_eco.rst, section 3).
 - Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
   targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
   hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of the
   revision 1 configuration from a clean checkout, `--release` on it, and the tag v1.2.
-- The frozen figures' targets are likely to be missed: sm2a put 107 repair buffers on the long nets against
-  the 72 allowed, and repair after the route kept 50 to 150 start cells at a larger size (cells_resized allows
-  70).
-- signoff/pending is unchanged (empty): no sign-off run of the ECO exists to list misses of. The figures in this
-  section come from the stage logs of runs sm2a to sm2h on commits 2139a58 and 35dfdae (runs.csv) and from the
-  rebuild of release 1.1 at 5884c66.
+- signoff/pending is unchanged (empty): no sign-off run of the ECO exists to list misses of.
 - Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
   (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
   them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
