@@ -182,7 +182,7 @@ CI_OUT         = build/ci
 .PHONY: ci test-model signoff-function signoff-early scan-shift fourstate
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stage_margins.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_stage_margins.py tests/test_check_verdict.py
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -205,6 +205,18 @@ ci: test-model signoff-function settle-min-function place check-floorplan scan-s
 SIGNOFF_OUT  = build/signoff/vsb_sched
 SIGNOFF_ARGS ?=
 
+# Each sign-off target writes one line "CHECK STATUS" for the sign-off command
+# and for each of the project's own checks into a results file beside the
+# sign-off folder (which every sign-off run empties), and then
+# scripts/check_verdict.py judges them against signoff/pending: the sign-off
+# command holds with SIGNOFF PASS or SIGNOFF OPEN, and a project check that
+# failed is open only where signoff/pending lists it as own:NAME:CHECK with
+# its figure. Its last line is CHECKS PASS, CHECKS OPEN (exit 0, not signed
+# off) or CHECKS FAIL (exit 1).
+SIGNOFF_CHECKS = signoff,scan_shift,fourstate,clock_report,floorplan,handoff,rc_correlation,stage_margins
+record_check   = record() { local check=$$1; shift; local status=0; "$$@" || status=$$?; \
+                   echo "$$check $$status" >> $(1); }
+
 .PHONY: signoff signoff-base
 
 # Release 1.1's database and then revision 1's, each signed off with its own
@@ -218,21 +230,23 @@ signoff:
 # The sign-off command first, then the project's own checks: scan shift,
 # four-state reset, clock insertion and skew, floorplan, the hand-off views
 # and their checks, RC correlation with the flow's own layer table, and the
-# stage margins. Every one runs, and the target fails if any of them failed.
+# stage margins. Every one runs, and check_verdict.py gives the verdict.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff-base: final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	SCAN_WORK=$(CURDIR)/build/scan scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt || status=1; \
-	scripts/fourstate.sh $(RESULTS)/6_final.v || status=1; \
+	mkdir -p build/signoff && rm -f $(SIGNOFF_OUT).checks; \
+	$(call record_check,$(SIGNOFF_OUT).checks); \
+	record signoff signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	record scan_shift env SCAN_WORK=$(CURDIR)/build/scan scripts/scan_shift.sh $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.rpt; \
+	record fourstate scripts/fourstate.sh $(RESULTS)/6_final.v; \
 	spef=$$(ls $(SIGNOFF_OUT)/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -n 1); \
-	$(PYTHON) scripts/clock_report.py $${spef:+--spef $$spef} $(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_STAGES= || status=1; \
-	$(PYTHON) scripts/rc_correlation.py --work $(CURDIR)/build/rc $(RESULTS)/6_final.odb || status=1; \
-	$(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
-	  --signoff $(SIGNOFF_OUT)/report.json || status=1; \
-	exit $$status
+	record clock_report $(PYTHON) scripts/clock_report.py $${spef:+--spef $$spef} $(RESULTS)/6_final.odb; \
+	record floorplan $(MAKE) --no-print-directory check-floorplan; \
+	record handoff $(MAKE) --no-print-directory handoff HANDOFF_STAGES=; \
+	record rc_correlation $(PYTHON) scripts/rc_correlation.py --work $(CURDIR)/build/rc $(RESULTS)/6_final.odb; \
+	record stage_margins $(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
+	  --signoff $(SIGNOFF_OUT)/report.json; \
+	$(PYTHON) scripts/check_verdict.py --name vsb_sched --results $(SIGNOFF_OUT).checks \
+	  --pending signoff/pending --signoff $(SIGNOFF_OUT)/report.json --expect $(SIGNOFF_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Settle floor ECO

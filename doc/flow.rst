@@ -42,6 +42,18 @@ final       6_final.odb, 6_final.gds           the flow's finishing steps and GD
 `make signoff` follows the same pattern. Constraints are in constraints/, one file for
 the flow and one for each sign-off mode (func, shift), sharing their clock and port parts.
 
+Each sign-off target (`make signoff-base`, `make settle-min-signoff`) runs the sign-off command and then every
+one of the project's own checks, and writes each one's exit status to a results file beside the sign-off
+folder (build/signoff/NAME.checks). scripts/check_verdict.py then judges them against signoff/pending in the
+sign-off command's terms. The sign-off command holds with SIGNOFF PASS, or with SIGNOFF OPEN where every item
+that failed is on its own rows (NAME:CHECK:ITEM). A project check that failed is open only where
+signoff/pending has the row own:NAME:CHECK with its figure, and fails otherwise; a row under which the check
+passed, a row that names no check of the target, a check with no result and a line that does not parse all
+fail. The last line is CHECKS PASS, CHECKS OPEN (exit 0, not signed off) or CHECKS FAIL (exit 1), and
+`make signoff` fails if either target failed. An own row holds the check as a whole, whatever made it fail,
+so its reason gives the figure that it was written for, and the check's own output above the verdict is the
+place to see that it still fails for that reason.
+
 2 Technology set-up
 ===================
 

@@ -115,22 +115,26 @@ ECO_HANDOFF_DIR = $(CURDIR)/build/handoff_settle_min
 # on it as on release 1.1's: scan shift through every chain with the new
 # flops, four-state reset of the patched netlist, clock insertion and skew
 # over every clk_core sink, floorplan, the hand-off views and their checks,
-# RC correlation, and the stage margins against the ECO's sign-off WNS.
+# RC correlation, and release 1.1's stage figures against the ECO's sign-off
+# WNS. Every one runs, and check_verdict.py gives the verdict against
+# signoff/pending, as for release 1.1.
 settle-min-signoff: $(STAMPS)/settle_min_final.$(ECO_STAGE_HASH) settle-min-synth
 	$(MAKE) --no-print-directory settle-min-copy
-	status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	SCAN_WORK=$(CURDIR)/build/scan_settle_min scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb \
-	  $(ECO_REPORTS)/scan_chains.rpt || status=1; \
-	FOURSTATE_WORK=$(CURDIR)/build/fourstate_settle_min scripts/fourstate.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	mkdir -p build/signoff && rm -f $(ECO_SIGNOFF_OUT).checks; \
+	$(call record_check,$(ECO_SIGNOFF_OUT).checks); \
+	record signoff signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT); \
+	record scan_shift env SCAN_WORK=$(CURDIR)/build/scan_settle_min scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_REPORTS)/scan_chains.rpt; \
+	record fourstate env FOURSTATE_WORK=$(CURDIR)/build/fourstate_settle_min scripts/fourstate.sh $(ECO_RESULTS)/6_final.v; \
 	spef=$$(ls $(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60*.spef 2>/dev/null | head -n 1); \
-	$(PYTHON) scripts/clock_report.py $${spef:+--spef $$spef} $(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory settle-min-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory settle-min-handoff HANDOFF_STAGES= || status=1; \
-	$(PYTHON) scripts/rc_correlation.py --work $(CURDIR)/build/rc_settle_min $(ECO_RESULTS)/6_final.odb || status=1; \
-	$(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
-	  --signoff $(ECO_SIGNOFF_OUT)/report.json || status=1; \
-	exit $$status
+	record clock_report $(PYTHON) scripts/clock_report.py $${spef:+--spef $$spef} $(ECO_RESULTS)/6_final.odb; \
+	record floorplan $(MAKE) --no-print-directory settle-min-check-floorplan; \
+	record handoff $(MAKE) --no-print-directory settle-min-handoff HANDOFF_STAGES=; \
+	record rc_correlation $(PYTHON) scripts/rc_correlation.py --work $(CURDIR)/build/rc_settle_min $(ECO_RESULTS)/6_final.odb; \
+	record stage_margins $(PYTHON) scripts/stage_margins.py --logs $(WORK_HOME)/logs/sky130hd/vsb_sched/base \
+	  --signoff $(ECO_SIGNOFF_OUT)/report.json; \
+	$(PYTHON) scripts/check_verdict.py --name vsb_sched-settle_min --results $(ECO_SIGNOFF_OUT).checks \
+	  --pending signoff/pending --signoff $(ECO_SIGNOFF_OUT)/report.json --expect $(SIGNOFF_CHECKS)
 
 # The floorplan and scan targets hold the edited database to release 1.1's
 # floorplan.
