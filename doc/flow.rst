@@ -574,13 +574,14 @@ The steps are below, with the make target of each.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
-The stage has not yet run through. Until run sm3j, the nets that the editing session made had no global route
-in the repair session, and 283 of them were left without wires by every detailed route, so the after-route
-figures of runs sm2a to sm3h are not those of a routed ECO (runs/sm3_settle_min_eco.rst). With every net
-routed (sm3j), setup at blk_data after the first route read -2.685 ns at ss, since each stage of the compare
-drives 11 to 44 fF of routed wire, and sizing the new cells alone on that extraction reached -0.586 ns; after
-the next route the same steps read -1.469 ns (sm3l). No run has yet ended with an edited database that meets
-timing.
+The stage has not run to its end on the project's machine. With every net routed, setup at blk_data after the
+first route reads -2.7 to -2.9 ns at ss (runs sm3j, sm3l, sm4a), since each stage of the compare drives 11 to
+44 fF of routed wire; sizing the new cells alone on that extraction reaches about -0.6 ns, and after the next
+route the same steps read -1.469 ns (sm3l, seven threads). In run sm4a (eight threads) the incremental global
+route of the second round stopped on GRT-0232 (runs/sm4_make_signoff.rst), and in sm4b, with congestion
+allowed there, the round's detailed route ended with 8 violations, setup read -9.618 ns, and the fourth
+round's legalization stopped on DPL-0036. The after-route figures of runs sm2a to sm3h are for a block in
+which 283 new nets had no wires (runs/sm3_settle_min_eco.rst).
 
 8.2 Targets
 -----------

@@ -18,11 +18,20 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 
 Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
 release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
-It is not made and not signed off: with every net of the ECO routed (run sm3j), setup at blk_data after the
-first detailed route misses by 2.685 ns at ss, so no run has ended with an edited database, and neither the
-ECO's sign-off run nor the project's own checks on it have been run. The figures in this section come from
-the stage logs and probes of runs sm3a to sm3l on commits 0826acb, 9af4387 and cb3aef3, some with changes
-that the next commit holds (runs.csv, runs/sm3_settle_min_eco.rst).
+It is not made and not signed off. On this project's machine, `make signoff` on the tree of commit 7df5149
+(run sm4a, an empty build folder; release 1.1's stages were started on 81f4529, whose stage inputs are the
+same) rebuilt release 1.1 to the same route ECO figures as run release11 and signed it off
+(SIGNOFF PASS, 30 checks passed; CHECKS PASS vsb_sched, all 8 project checks), and then stopped in the ECO
+stage of revision 1: the incremental global route of its second repair round ended on GRT-0232 (routing
+congestion), after the first route had read setup at blk_data at -2.876 ns at ss with 72 pins over the slew
+limit. So `make signoff` exits non-zero there, before the ECO's sign-off run, and no edited database, ECO
+sign-off run or project check of the edited block was made here. The figures in this section come from runs
+sm4a and sm4b (runs/sm4_make_signoff.rst), unless another run is named.
+
+Each sign-off target ends on a verdict of scripts/check_verdict.py (doc/flow.rst, section 1): CHECKS PASS,
+CHECKS OPEN (every failed item listed in signoff/pending, the project's own checks as own:NAME:CHECK rows with
+their figures; exit 0, not signed off) or CHECKS FAIL. signoff/pending is empty, since no sign-off run of the
+ECO exists here to list misses of.
 
 ### Release 1.2: what has landed
 
@@ -52,13 +61,12 @@ that the next commit holds (runs.csv, runs/sm3_settle_min_eco.rst).
   registers, so that only the 21 SETTLE_MIN nets cross the block (doc/flow.rst, section 8.1). Its sign-off
   configuration signoff/vsb_sched_settle_min.toml has the [frozen] table on release 1.1's final database and
   the targets of its frozen figures, derived again before run sm3e (doc/flow.rst, section 8.2). The runs are
-  recorded in runs/sm1_settle_min_eco.rst, runs/sm2_settle_min_eco.rst and runs/sm3_settle_min_eco.rst.
-- Four faults of the stage found and mended in sm3: the nets made in the editing session had no global route
-  in the repair session, so 283 of them were left without wires by every detailed route and the after-route
-  figures of runs sm2a to sm3h do not stand; the filler placement after each route put back about 1,100 of
-  317,000 fillers, and its new fillers were counted as resized start cells; sizing on the estimating path
-  re-estimated each sized cell's nets from placement; and the access logic was spread up to 500 um north.
-  The floor synchronizer's two scan flops had no scan enable; the new flops now take one through a buffer.
+  recorded in runs/sm1_settle_min_eco.rst, runs/sm2_settle_min_eco.rst, runs/sm3_settle_min_eco.rst and
+  runs/sm4_make_signoff.rst; the after-route figures of runs sm2a to sm3h are for a block in which 283 new nets
+  had no wires, and do not stand.
+- Release 1.1 rebuilt with an empty build folder in run sm4a: every route ECO result line as release11, and
+  `make signoff-base` gave SIGNOFF PASS (30 passed; lock, frozen, rebuilt, levels and faults not applicable)
+  and CHECKS PASS vsb_sched (all 8 project checks).
 - Release 1.1 rebuilt from a clean checkout of commit 5884c66 with an empty build folder in an earlier session:
   every route ECO result line as release11, `make signoff-base SIGNOFF_ARGS=--record` passed (SIGNOFF PASS, 28
   passed, and every project check) with runs/signoff.csv unchanged, and `signoff run signoff/vsb_sched.toml
@@ -66,19 +74,30 @@ that the next commit holds (runs.csv, runs/sm3_settle_min_eco.rst).
 
 ### Release 1.2: what is open
 
-- Setup after the ECO's route. With every net routed (sm3j), setup at blk_data read -2.685 ns at ss after the
-  first route, with 66 pins over the slew limit: each stage of the compare drives 11 to 44 fF of routed wire,
-  and the compare takes 4.9 ns from the queue head's tap to the D pin, where about 3.0 ns are free. Sizing
-  the new cells on that extraction reached -0.586 ns (109 cells), but after the next route the same steps
-  read -1.469 ns and then -1.346 ns (sm3l). Drawing the compare in to 58 by 76 um (sm3k) left its stages at 10
-  to 31 fF and stopped the incremental global route on congestion. Not tried: a compare mapped against its
-  routed loads, buffering its long nets, and an RTL patch that takes the compare off the queue head's path
-  into blk_data (runs/sm3_settle_min_eco.rst, section 3).
+- The ECO stage does not run to its end on this machine. In run sm4a (commit 7df5149, 8 threads) the first
+  detailed route was clean and read setup at blk_data at -2.876 ns at ss (72 slew pins); the sizing session
+  took it to -0.647 ns on the extraction with 115 new cells sized, and the incremental global route of round 2,
+  after 93 sized cells had moved up to 12 sites, stopped on GRT-0232. Run sm4b let those incremental routes end
+  with congestion (not committed): round 2's detailed route then ended with 8 violations, setup read
+  -9.618 ns with 220 slew pins, round 3's route ended with 22 violations and -7.993 ns, and the legalization
+  of round 4 stopped on DPL-0036. The stage settings are those of run sm3l, whose route of round 2 ran on seven threads
+  in a clone on this project's previous machine and ended (-1.469 ns after it, runs/sm3_settle_min_eco.rst);
+  sm4a's, on eight threads here, stopped. The cause of the congestion at that route was not traced.
+- Setup after the ECO's route. With every net routed, setup at blk_data reads -2.7 to -2.9 ns at ss after
+  the first route (sm3j, sm3l, sm4a): each stage of the compare drives 11 to 44 fF of routed wire, and the
+  compare takes 4.9 ns from the queue head's tap to the D pin, where about 3.0 ns are free. Sizing the new
+  cells on that extraction reaches about -0.6 ns, but the next route reads -1.469 ns (sm3l) or stops (sm4a).
+  Not tried: a compare mapped against its routed loads, buffering its long nets, and an RTL patch that takes
+  the compare off the queue head's path into blk_data (runs/sm3_settle_min_eco.rst, section 3).
+- The stage margins of `make settle-min-signoff` hold release 1.1's placement, clock tree and global route
+  figures against the ECO's sign-off WNS, so they fail by the ECO's setup miss whenever the ECO misses setup;
+  once a sign-off run of the ECO exists, that miss is listed as own:vsb_sched-settle_min:stage_margins with
+  its figure, as every other miss of that run is listed in signoff/pending.
 - Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
   targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
   hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of the
   revision 1 configuration from a clean checkout, `--release` on it, and the tag v1.2.
-- signoff/pending is unchanged (empty): no sign-off run of the ECO exists to list misses of.
+- signoff/pending is empty: no sign-off run of the ECO exists here to list misses of.
 - Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
   (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
   them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
@@ -172,7 +191,7 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `make synth`, `make floorplan`, `make place` | one stage each; a stage is redone only when the content of its inputs changes |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree; global and detailed routing with antenna repair and fill cells; the incremental ECO on the routed database; finishing and GDS |
-| `make signoff` | release 1.1 and then revision 1, each rebuilt to GDS, signed off with its own configuration and put through the project's own checks (scan shift, four-state, clock report, floorplan, hand-off views, RC correlation, stage margins); `make signoff-base` and `make settle-min-signoff` run one each |
+| `make signoff` | release 1.1 and then revision 1, each rebuilt to GDS, signed off with its own configuration and put through the project's own checks, each ending on CHECKS PASS, OPEN or FAIL from scripts/check_verdict.py against signoff/pending (scan shift, four-state, clock report, floorplan, hand-off views, RC correlation, stage margins); `make signoff-base` and `make settle-min-signoff` run one each |
 | `make settle-min-copy`, `make settle-min-synth` | revision 1's patched copy of rtl/, tb/, model/ and tests/ in build/settle_min, and its synthesis, the equivalence reference |
 | `make settle-min-eco`, `make settle-min-final` | the settle floor ECO on release 1.1's final database, in the flow variant settle_min; finishing and GDS of the edited block |
 | `make settle-min-handoff` | hand-off views of the edited block in build/handoff_settle_min |
@@ -182,6 +201,7 @@ The project needs the installed tools below, and builds from its own checkout wi
 | `python3 scripts/power_groups.py build/signoff/vsb_sched/power/instances.tsv` | the sign-off run's power by group: clock network, sequential, combinational, SRAMs |
 | `python3 scripts/rc_correlation.py DB --fit TABLE` | the layer RC table against OpenRCX extraction on a routed database, and a fitted table |
 | `python3 scripts/stage_margins.py` | each stage's setup WNS against the sign-off WNS and the margins in flow/stage_margins.toml |
+| `python3 scripts/check_verdict.py --name NAME --results FILE --pending signoff/pending --signoff REPORT --expect CHECKS` | the verdict of a sign-off target: CHECKS PASS, OPEN or FAIL (doc/flow.rst, section 1) |
 | `ODB=... SPEF=... OUT=... openroad -exit scripts/worst_paths.tcl`, then `scripts/path_stages.py` | the worst setup paths stage by stage against the loop budget |
 | `ODB=... SPEF=... openroad -exit scripts/enable_paths.tcl` | each pool slot's clock gate copies, their span and the worst setup slack at their enables |
 | `ODB=... OUT=... openroad -exit scripts/antenna_nets.tcl` | antenna diodes by net, with each net's loads, length and driver |
