@@ -65,3 +65,4 @@ sm3k,cb3aef3 with the sizing session run as on an unrouted design and the compar
 sm3l,cb3aef3 with the sizing session run as on an unrouted design (uncommitted) in a clone,7,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO as sm3j: -2.881 ns after the first route, -0.612 ns in the sizing session, -1.469 ns after the second route (26 slew pins), -1.346 ns in the next sizing; stopped",-1.469,-28.092,0.441,,0,,,sm3_settle_min_eco.rst
 sm4a,7df5149,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","make signoff with an empty build folder: release 1.1 rebuilt, SIGNOFF PASS (30) and CHECKS PASS; settle floor ECO -2.876 ns after the first route (72 slew pins), -0.647 ns in the sizing session (115 cells), stopped on GRT-0232 in round 2's incremental global route",-2.876,-47.880,0.440,,0,,,sm4_make_signoff.rst
 sm4b,7df5149 with congestion allowed at the repair rounds' incremental global routes (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO: -2.907 ns after the first route, -9.618 ns (220 slew pins, 8 violations) after round 2's congested route, -7.993 ns (22 violations) after round 3's; stopped on DPL-0036 in round 4's legalization; not kept",-7.993,-117.759,0.184,,22,,,sm4_make_signoff.rst
+sm4c,0d874c7,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO repeated on sm4a's build (make settle-min-eco): the same -2.876 ns after the first route, 93 cells moved and 387 nets unwired in round 2, and the same stop on GRT-0232",-2.876,-47.880,0.440,,0,,,sm4_make_signoff.rst

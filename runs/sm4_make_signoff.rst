@@ -62,7 +62,10 @@ move (within 12 sites), and the incremental global route of round 2 stopped:
     sm4a  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
     sm4a  Error: settle_min_route.tcl, 264 GRT-0232
 
-So ``make signoff`` fails in settle-min-eco, before the ECO's sign-off run and its project checks. The same
+So ``make signoff`` fails in settle-min-eco, before the ECO's sign-off run and its project checks. Run sm4c,
+``make settle-min-eco NUM_CORES=8`` on commit 0d874c7 in the same build folder, repeated it line for line: the
+same -2.876 ns after the first route, 93 cells moved and 387 nets unwired in round 2, and GRT-0232 at the same
+line. The same
 settings passed this route in sm3l, on seven threads in a clone on the project's previous machine
 (runs/sm3_settle_min_eco.rst); the congestion was not traced to its cells here.
 

@@ -26,7 +26,7 @@ stage of revision 1: the incremental global route of its second repair round end
 congestion), after the first route had read setup at blk_data at -2.876 ns at ss with 72 pins over the slew
 limit. So `make signoff` exits non-zero there, before the ECO's sign-off run, and no edited database, ECO
 sign-off run or project check of the edited block was made here. The figures in this section come from runs
-sm4a and sm4b (runs/sm4_make_signoff.rst), unless another run is named.
+sm4a to sm4c (runs/sm4_make_signoff.rst), unless another run is named.
 
 Each sign-off target ends on a verdict of scripts/check_verdict.py (doc/flow.rst, section 1): CHECKS PASS,
 CHECKS OPEN (every failed item listed in signoff/pending, the project's own checks as own:NAME:CHECK rows with
@@ -77,7 +77,8 @@ ECO exists here to list misses of.
 - The ECO stage does not run to its end on this machine. In run sm4a (commit 7df5149, 8 threads) the first
   detailed route was clean and read setup at blk_data at -2.876 ns at ss (72 slew pins); the sizing session
   took it to -0.647 ns on the extraction with 115 new cells sized, and the incremental global route of round 2,
-  after 93 sized cells had moved up to 12 sites, stopped on GRT-0232. Run sm4b let those incremental routes end
+  after 93 sized cells had moved up to 12 sites, stopped on GRT-0232; run sm4c repeated the stage on the same
+  build and stopped at the same line with the same figures. Run sm4b let those incremental routes end
   with congestion (not committed): round 2's detailed route then ended with 8 violations, setup read
   -9.618 ns with 220 slew pins, round 3's route ended with 22 violations and -7.993 ns, and the legalization
   of round 4 stopped on DPL-0036. The stage settings are those of run sm3l, whose route of round 2 ran on seven threads
