@@ -213,6 +213,30 @@ proc size_new_cells_routed {spef_stem} {
     return $sized
 }
 
+# After the first detailed route, each round global-routes the nets that
+# have no wires, which are the nets whose pins changed or moved, with a plain
+# global route, as at the start of the session. On a database with wires it
+# routes only those nets, and leaves a gcell that it cannot clear over
+# capacity for the detailed route, which clears it or counts it among its
+# violations. An incremental global route of the same nets does not end
+# there: where one gcell stays over capacity (on met3 beside the output of a
+# tap buffer sized up in round 2, capacity 0), it reroutes nets of up to 35
+# pins through the block in every iteration, legalizes every cell, fillers
+# included, and stops on GRT-0232. The router writes a report of the gcells
+# over capacity only where there are any.
+proc global_route_unwired {stage} {
+    set report $::env(REPORTS_DIR)/5_4_eco_congestion_$stage.rpt
+    file delete $report
+    global_route -allow_congestion -verbose -congestion_report_file $report
+    set overflows 0
+    if {[file isfile $report]} {
+        set stream [open $report]
+        set overflows [regexp -all -line {^violation type:} [read $stream]]
+        close $stream
+    }
+    puts "ECO: global route of the nets without wires ($stage) left $overflows gcells over capacity"
+}
+
 for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repair_round} {
     if {$repair_round > 1} {
         set spef_stem 5_4_eco_round$repair_round
@@ -223,7 +247,6 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
         }
         set pins_before [net_pins]
         set sized [size_new_cells_routed $spef_stem]
-        global_route -start_incremental
         foreach {inst master} $sized {
             $inst swapMaster $master
         }
@@ -252,7 +275,11 @@ for {set repair_round 1} {$repair_round <= $::env(ECO_REPAIR_ROUNDS)} {incr repa
     eco_settle_resized $start_masters
     eco_place_new
     unwire_changed_nets $pins_before
-    global_route -end_incremental
+    if {$repair_round == 1} {
+        global_route -end_incremental
+    } else {
+        global_route_unwired round$repair_round
+    }
     join_supply_pins
     if {$repair_round == 1} {
         write_db $::env(OBJECTS_DIR)/5_4_eco_preroute.odb
@@ -275,7 +302,6 @@ while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     incr antenna_rounds
     puts "ECO: antenna round $antenna_rounds, [llength $violations] pins"
     set pins_before [net_pins]
-    global_route -start_incremental
     set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
     set count 0
     foreach violation $violations {
@@ -304,7 +330,7 @@ while {[llength $violations] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     puts "ECO: $count diodes added"
     eco_place_new
     unwire_changed_nets $pins_before
-    global_route -end_incremental
+    global_route_unwired antenna$antenna_rounds
     join_supply_pins
     eco_route
     set violations [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.rpt]
