@@ -221,8 +221,7 @@ def check_layers(report, block, config, limits):
                  f"signal pins on {' '.join(sorted(pin_layers)) or 'no layer'}")
     high = {net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
             and net.getWire() is not None
-            and any(shape.getTechLayer() is not None and shape.getTechLayer().getName() not in SIGNAL_LAYERS + ["li1"]
-                    for shape in _wire_shapes(net.getWire()))}
+            and _wire_layers(net.getWire()) - set(SIGNAL_LAYERS + ["li1"])}
     report.check(not high, f"no signal wire above {SIGNAL_LAYERS[-1]} ({len(high)} nets)")
     supply_pins = {box.getTechLayer().getName() for term in block.getBTerms()
                    if term.getSigType() in ("POWER", "GROUND")
@@ -231,15 +230,26 @@ def check_layers(report, block, config, limits):
                  f"supply pins on {' '.join(sorted(supply_pins)) or 'no layer'}")
 
 
-def _wire_shapes(wire):
-    shapes = []
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        if not shape.isVia():
-            shapes.append(shape)
-    return shapes
+# The routing layers of a net's wire: the layer of each segment, and both
+# routing layers of each via
+def _wire_layers(wire):
+    layers = set()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                if via is None:
+                    raise RuntimeError(f"a via of net {wire.getNet().getName()} has no via definition")
+                layers.update({via.getTopLayer().getName(), via.getBottomLayer().getName()})
+            elif shape.layer is None:
+                raise RuntimeError(f"a segment of net {wire.getNet().getName()} has no layer")
+            else:
+                layers.add(shape.layer.getName())
+    return layers
 
 
 # ----------------------------------------------------------------------------
