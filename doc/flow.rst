@@ -563,8 +563,13 @@ The steps are below, with the make target of each.
    legalization, unwiring of the changed nets and of the split-pin nets, supply pins joined, and a detailed
    route with the fillers in place. Before the first route the sizing runs on the placement estimate with a
    margin of 0; after each route it runs in a session of its own on the extraction of the routed wires
-   (eco/settle_min/settle_min_size.tcl) with ECO_SETUP_MARGIN, and its sizes are made in the ECO's session
-   once the incremental global route has started. In the ECO's session, where the placement estimate stands
+   (eco/settle_min/settle_min_size.tcl) with ECO_SETUP_MARGIN, and its sizes are made in the ECO's session.
+   The first round's nets are global-routed by the incremental global route; in every later round and in
+   the antenna rounds, the nets without wires (those whose pins changed or moved) are global-routed by a
+   plain global route, which on a database with wires routes only those nets and leaves a gcell that it
+   cannot clear over capacity to the detailed route. An incremental global route there stops the stage on
+   GRT-0232 where one gcell stays over capacity, after rerouting nets of up to 35 pins and legalizing every
+   cell with the fillers in place (runs/sm5_make_signoff.rst). In the ECO's session, where the placement estimate stands
    beside the extraction, repair_timing re-estimates each sized cell's nets from placement and judged its own
    moves wrongly (runs/sm3_settle_min_eco.rst). A cell that repair sized up keeps its origin where the sites
    it needs hold only fillers; otherwise a start cell takes its old master back and a new cell takes a run of
@@ -574,14 +579,12 @@ The steps are below, with the make target of each.
 7. Fill, supply pins and the last extraction, then settle-min-final: the flow's finishing steps and GDS in the
    variant.
 
-The stage has not run to its end on the project's machine. With every net routed, setup at blk_data after the
-first route reads -2.7 to -2.9 ns at ss (runs sm3j, sm3l, sm4a), since each stage of the compare drives 11 to
-44 fF of routed wire; sizing the new cells alone on that extraction reaches about -0.6 ns, and after the next
-route the same steps read -1.469 ns (sm3l, seven threads). In run sm4a (eight threads) the incremental global
-route of the second round stopped on GRT-0232 (runs/sm4_make_signoff.rst), and in sm4b, with congestion
-allowed there, the round's detailed route ended with 8 violations, setup read -9.618 ns, and the fourth
-round's legalization stopped on DPL-0036. The after-route figures of runs sm2a to sm3h are for a block in
-which 283 new nets had no wires (runs/sm3_settle_min_eco.rst).
+With every net routed, setup at blk_data after the first route reads -2.7 to -2.9 ns at ss (runs sm3j, sm3l,
+sm4a, sm5a), since each stage of the compare drives 11 to 44 fF of routed wire. Sizing the new cells alone on
+that extraction reaches about -0.6 ns, but the sized cells that move to runs of fillers lose most of it on
+the next route: in run sm5a the rounds read -2.876, -2.566 and -2.940 ns after their routes, and the stage
+ended at -1.750 ns with 53 pins over the slew limit (runs/sm5_make_signoff.rst). The after-route figures of
+runs sm2a to sm3h are for a block in which 283 new nets had no wires (runs/sm3_settle_min_eco.rst).
 
 8.2 Targets
 -----------
@@ -618,7 +621,9 @@ nets_rerouted  at most    about 430 nets that the change creates or whose pins c
                           for later rounds, as release 1.1's ECO rerouted 2,041 nets in all
 ============== ========== ================================================================================
 
-The targets have not been measured: no run of the ECO has yet written an edited database. Run sm2a put 107
+On the edited database of run sm5a, the sign-off command's frozen check reads 469 cells added, none removed,
+6 start cells resized, none moved and 1,217 nets rerouted, each within its target (runs sm5b and sm5c,
+runs/sm5_make_signoff.rst). Run sm2a put 107
 repair buffers on the long nets before its first route, against the 72 allowed here, since the resizer spaced
 its repeaters about 300 um apart at ss. With the logic split by place, the unchanged nets that lose their wires
 in the incremental global route fell from about 1,000 (sm1) to a few tens, and sm2a's first route took in

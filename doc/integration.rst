@@ -331,6 +331,6 @@ the new floor. With SETTLE_MIN at 0 the blanker words are
 those of revision 0.
 
 The hand-off views of revision 1 are built by `make settle-min-handoff` in build/handoff_settle_min, with the
-same names and checks as release 1.1's. Revision 1 is not yet built: no run of the ECO has yet met
-timing after its route (README), so no view or figure of it is given here, and the sections above hold for
-release 1.1.
+same names and checks as release 1.1's. Revision 1 is built but not signed off: its edited database misses
+setup at ss by 1.750 ns, and signal slew, clock-pin slew and clock skew (README, section Status), so no view or
+figure of it is given here, and the sections above hold for release 1.1.

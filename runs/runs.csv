@@ -66,3 +66,6 @@ sm3l,cb3aef3 with the sizing session run as on an unrouted design (uncommitted) 
 sm4a,7df5149,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","make signoff with an empty build folder: release 1.1 rebuilt, SIGNOFF PASS (30) and CHECKS PASS; settle floor ECO -2.876 ns after the first route (72 slew pins), -0.647 ns in the sizing session (115 cells), stopped on GRT-0232 in round 2's incremental global route",-2.876,-47.880,0.440,,0,,,sm4_make_signoff.rst
 sm4b,7df5149 with congestion allowed at the repair rounds' incremental global routes (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO: -2.907 ns after the first route, -9.618 ns (220 slew pins, 8 violations) after round 2's congested route, -7.993 ns (22 violations) after round 3's; stopped on DPL-0036 in round 4's legalization; not kept",-7.993,-117.759,0.184,,22,,,sm4_make_signoff.rst
 sm4c,0d874c7,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO repeated on sm4a's build (make settle-min-eco): the same -2.876 ns after the first route, 93 cells moved and 387 nets unwired in round 2, and the same stop on GRT-0232",-2.876,-47.880,0.440,,0,,,sm4_make_signoff.rst
+sm5a,ec4a891,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","settle floor ECO to its end, later rounds global-routed by a plain global route (1 or 2 gcells over capacity each): -2.876, -2.566 and -2.940 ns after the rounds' routes, -1.750 ns after the stage (53 slew pins), 0 violations, 0 antenna nets, 67 min; make settle-min-signoff with signoff/pending empty: SIGNOFF FAIL (slack, clocks, electrical, record), CHECKS FAIL (clock_report 0.612 ns, floorplan check crashed on the wires, stage margins)",-1.750,-33.171,0.440,1 to 2 gcells (global route),0,,483228,sm5_make_signoff.rst
+sm5b,ec4a891 with signoff/pending as in a38da3b (uncommitted),8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","signoff run of revision 1 with --record on sm5a's database: SIGNOFF OPEN, 27 passed, record not applicable; 19 figures written to runs/signoff.csv; frozen: 469 cells added, 0 removed, 6 resized, 0 moved, 1,217 nets rerouted",-1.750,,0.094,,,,483228,sm5_make_signoff.rst
+sm5c,a38da3b,8,"ABC_AREA 1, -noabc, kit adder map; ECO logic in two modules mapped for 2 ns","make signoff on sm5a's build: vsb_sched SIGNOFF PASS (30) and CHECKS PASS (8); vsb_sched-settle_min SIGNOFF OPEN (28 passed; open: slack, clocks, electrical) and CHECKS OPEN (open: signoff, clock_report, stage_margins; 5 passed); exit 0",-1.750,-33.17,0.094,,0,,483228,sm5_make_signoff.rst

@@ -17,21 +17,21 @@ with the eight SRAMs in their rows and the two tables at the east end. The pictu
 ## Status
 
 Release 1.1, tag v1.1 on commit 3664443, is the signed-off release. Release 1.2, revision 1 of the block, is
-release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed database.
-It is not made and not signed off. On this project's machine, `make signoff` on the tree of commit 7df5149
-(run sm4a, an empty build folder; release 1.1's stages were started on 81f4529, whose stage inputs are the
-same) rebuilt release 1.1 to the same route ECO figures as run release11 and signed it off
-(SIGNOFF PASS, 30 checks passed; CHECKS PASS vsb_sched, all 8 project checks), and then stopped in the ECO
-stage of revision 1: the incremental global route of its second repair round ended on GRT-0232 (routing
-congestion), after the first route had read setup at blk_data at -2.876 ns at ss with 72 pins over the slew
-limit. So `make signoff` exits non-zero there, before the ECO's sign-off run, and no edited database, ECO
-sign-off run or project check of the edited block was made here. The figures in this section come from runs
-sm4a to sm4c (runs/sm4_make_signoff.rst), unless another run is named.
+release 1.1 with the settle floor register SETTLE_MIN (0x406) made as an ECO on release 1.1's routed
+database. It is built to GDS and not signed off: it misses setup at ss by 1.750 ns, and signal slew,
+clock-pin slew, clock skew and the stage margins, each listed in signoff/pending with its figure.
+
+`make signoff` on this project's machine, on the tree of commit a38da3b with the build of runs sm4a and sm5a
+(run sm5c, runs/sm5_make_signoff.rst), exits 0:
+
+| Target | Sign-off command | Project checks |
+|---|---|---|
+| vsb_sched (release 1.1) | SIGNOFF PASS, 30 passed | CHECKS PASS, all 8 |
+| vsb_sched-settle_min (revision 1) | SIGNOFF OPEN, 28 passed; open: slack, electrical, clocks | CHECKS OPEN; open: signoff, clock_report, stage_margins; 5 passed |
 
 Each sign-off target ends on a verdict of scripts/check_verdict.py (doc/flow.rst, section 1): CHECKS PASS,
 CHECKS OPEN (every failed item listed in signoff/pending, the project's own checks as own:NAME:CHECK rows with
-their figures; exit 0, not signed off) or CHECKS FAIL. signoff/pending is empty, since no sign-off run of the
-ECO exists here to list misses of.
+their figures; exit 0, not signed off) or CHECKS FAIL. Only SIGNOFF PASS with CHECKS PASS is signed off.
 
 ### Release 1.2: what has landed
 
@@ -56,14 +56,20 @@ ECO exists here to list misses of.
 - The ECO stage (`make settle-min-eco`): eco/settle_min/settle_min_eco.tcl edits and places on a copy of release
   1.1's final database, and eco/settle_min/settle_min_route.tcl global-routes the edited database and then
   repairs and routes in rounds, with setup sized on new cells only, after each route in a session of its own
-  on the routed extraction (eco/settle_min/settle_min_size.tcl). The write decode, read-back, flops and reset
+  on the routed extraction (eco/settle_min/settle_min_size.tcl); after the first round, each round's nets
+  without wires are global-routed by a plain global route. The write decode, read-back, flops and reset
   synchronizer sit beside the register port at the south edge and the compare north of the blanker word
   registers, so that only the 21 SETTLE_MIN nets cross the block (doc/flow.rst, section 8.1). Its sign-off
   configuration signoff/vsb_sched_settle_min.toml has the [frozen] table on release 1.1's final database and
   the targets of its frozen figures, derived again before run sm3e (doc/flow.rst, section 8.2). The runs are
-  recorded in runs/sm1_settle_min_eco.rst, runs/sm2_settle_min_eco.rst, runs/sm3_settle_min_eco.rst and
-  runs/sm4_make_signoff.rst; the after-route figures of runs sm2a to sm3h are for a block in which 283 new nets
+  recorded in runs/sm1_settle_min_eco.rst to runs/sm3_settle_min_eco.rst, runs/sm4_make_signoff.rst and
+  runs/sm5_make_signoff.rst; the after-route figures of runs sm2a to sm3h are for a block in which 283 new nets
   had no wires, and do not stand.
+- Revision 1 built to GDS on this machine (run sm5a, 67 minutes for the ECO stage): every net routed, no
+  routing violation, no antenna net, no start cell moved, and the frozen check's figures within their
+  targets (469 cells added, 6 start cells resized, 1,217 nets rerouted). Its sign-off run and project checks
+  end on SIGNOFF OPEN and CHECKS OPEN, with its misses listed (run sm5c); its sign-off figures are recorded
+  in runs/signoff.csv (run sm5b).
 - Release 1.1 rebuilt with an empty build folder in run sm4a: every route ECO result line as release11, and
   `make signoff-base` gave SIGNOFF PASS (30 passed; lock, frozen, rebuilt, levels and faults not applicable)
   and CHECKS PASS vsb_sched (all 8 project checks).
@@ -74,31 +80,35 @@ ECO exists here to list misses of.
 
 ### Release 1.2: what is open
 
-- The ECO stage does not run to its end on this machine. In run sm4a (commit 7df5149, 8 threads) the first
-  detailed route was clean and read setup at blk_data at -2.876 ns at ss (72 slew pins); the sizing session
-  took it to -0.647 ns on the extraction with 115 new cells sized, and the incremental global route of round 2,
-  after 93 sized cells had moved up to 12 sites, stopped on GRT-0232; run sm4c repeated the stage on the same
-  build and stopped at the same line with the same figures. Run sm4b let those incremental routes end
-  with congestion (not committed): round 2's detailed route then ended with 8 violations, setup read
-  -9.618 ns with 220 slew pins, round 3's route ended with 22 violations and -7.993 ns, and the legalization
-  of round 4 stopped on DPL-0036. The stage settings are those of run sm3l, whose route of round 2 ran on seven threads
-  in a clone on this project's previous machine and ended (-1.469 ns after it, runs/sm3_settle_min_eco.rst);
-  sm4a's, on eight threads here, stopped. The cause of the congestion at that route was not traced.
-- Setup after the ECO's route. With every net routed, setup at blk_data reads -2.7 to -2.9 ns at ss after
-  the first route (sm3j, sm3l, sm4a): each stage of the compare drives 11 to 44 fF of routed wire, and the
-  compare takes 4.9 ns from the queue head's tap to the D pin, where about 3.0 ns are free. Sizing the new
-  cells on that extraction reaches about -0.6 ns, but the next route reads -1.469 ns (sm3l) or stops (sm4a).
-  Not tried: a compare mapped against its routed loads, buffering its long nets, and an RTL patch that takes
-  the compare off the queue head's path into blk_data (runs/sm3_settle_min_eco.rst, section 3).
-- The stage margins of `make settle-min-signoff` hold release 1.1's placement, clock tree and global route
-  figures against the ECO's sign-off WNS, so they fail by the ECO's setup miss whenever the ECO misses setup;
-  once a sign-off run of the ECO exists, that miss is listed as own:vsb_sched-settle_min:stage_margins with
-  its figure, as every other miss of that run is listed in signoff/pending.
-- Everything after it: the edited database and GDS, the ECO's sign-off run, its frozen figures against their
-  targets, the project's own checks on the edited database (scan shift, four-state, clock report, floorplan,
-  hand-off views, RC correlation, stage margins), the picture of the edited region, the release run of the
-  revision 1 configuration from a clean checkout, `--release` on it, and the tag v1.2.
-- signoff/pending is empty: no sign-off run of the ECO exists here to list misses of.
+Revision 1's misses on run sm5a's edited database, as its sign-off run and project checks read them in run
+sm5c; each is a row of signoff/pending with its figure:
+
+| Item | Limit | Revision 1 (sm5c) | Release 1.1 (release11) |
+|---|---|---|---|
+| Setup, func, ss_100C_1v60 (slack) | at least 0 | -1.750 ns, read_pointer[0] to blk_data[7]; 20 of 9,856 endpoints, 33.17 ns in all | +0.039 ns |
+| Signal slew at ss, func and shift (electrical) | 0.5 ns | 53 pins over, worst 1.024 ns at u_csr/table_wdata[9] D | none over |
+| Signal slew at tt, func and shift (electrical) | 0.5 ns | 11 pins over, worst 0.619 ns at wire22116/A | none over |
+| Clock-pin slew at tt, func and shift (clocks) | 150 ps | 155.35 ps at u_csr/settle_min[3] CLK, 7 pins over | 140.4 ps |
+| clk_core skew over all sinks (clock_report) | 0.6 ns | 0.612 ns; the latest sinks are the new SETTLE_MIN flops (3.168 ns) | 0.594 ns |
+| Stage margins (stage_margins) | flow/stage_margins.toml | placement 1.821 ns above sign-off (0.10 ns either way); clock tree and global route read higher than sign-off | within |
+
+- Setup. The settle floor compare lies on the queue head's path into blk_data: it takes about 4.9 ns from the
+  queue head's tap to the D pin, where about 3.0 ns are free, and each of its stages drives 11 to 44 fF of
+  routed wire. The ECO sizes only its new cells. Setup reads -2.7 to -2.9 ns at ss after the first route;
+  the sizing session after each route reaches -0.647 ns after the first, but the sized cells that move to
+  runs of fillers lose most of it on the next route, and the stage ends at -1.750 ns (runs/sm5_make_signoff.rst,
+  section 3). Not tried: a compare mapped against its routed loads, buffering its long nets, and an RTL patch
+  that takes the compare off the queue head's path into blk_data (runs/sm3_settle_min_eco.rst, section 3).
+- Signal slew. The worst pins lie on nets that the ECO loads: field_wdata[9], a sdfxtp_1 register's output,
+  carries the tap buffer eco_settle_tap_10 beside u_csr/table_wdata[9]. The 11 pins at tt include a start
+  net between two repair buffers with no ECO cell on it; which change put them over was not traced.
+- Clock-pin slew and skew: the worst clock pin and the latest sinks are new SETTLE_MIN flops, which hang on the
+  new clock-gate copies.
+- The stage margins hold release 1.1's placement, clock tree and global route figures against the edited
+  block's sign-off WNS, so they miss by the ECO's setup miss.
+- Still to do after those: the covering runs of the design review's rows ECO-1 to ECO-8 on the edited
+  database, the picture of the edited region, the release run of revision 1 from a clean checkout,
+  `--release` on it, and the tag v1.2.
 - Weaknesses of the patched bench, listed rather than fixed: the release 1.1 survivors of the mutant draw
   (md_unit's md_accepted and a queue entry's last flag losing their reset) stay, since no legal reset shows
   them; extra draws with seeds 2 to 8 caught every mutant of the new logic, but seed 8 left five survivors in
@@ -107,6 +117,8 @@ ECO exists here to list misses of.
   to a register-port reset occurs once in seed 1, a second reset cutting the master's repeat is not generated,
   overlaps of the two resets shorter than 160 ns are not tested, and reset_floor's former phases alone fail on
   the previous RTL patch only when run apart from the rest of floor_writes.
+- The ECO stage's global routes after its first round leave one or two gcells over capacity to the detailed
+  route, which cleared them in run sm5a (0 violations). The stage takes about 67 minutes on eight threads.
 
 ### Release 1.1
 
