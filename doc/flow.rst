@@ -567,9 +567,9 @@ The steps are below, with the make target of each.
    The first round's nets are global-routed by the incremental global route; in every later round and in
    the antenna rounds, the nets without wires (those whose pins changed or moved) are global-routed by a
    plain global route, which on a database with wires routes only those nets and leaves a gcell that it
-   cannot clear over capacity to the detailed route. An incremental global route there stops the stage on
-   GRT-0232 where one gcell stays over capacity, after rerouting nets of up to 35 pins and legalizing every
-   cell with the fillers in place (runs/sm5_make_signoff.rst). In the ECO's session, where the placement estimate stands
+   cannot clear over capacity to the detailed route. On the project's machine an incremental global route
+   there stopped the stage on GRT-0232 in round 2, where one gcell stayed over capacity, after rerouting nets
+   of up to 35 pins and legalizing every cell with the fillers in place (runs/sm5_make_signoff.rst). In the ECO's session, where the placement estimate stands
    beside the extraction, repair_timing re-estimates each sized cell's nets from placement and judged its own
    moves wrongly (runs/sm3_settle_min_eco.rst). A cell that repair sized up keeps its origin where the sites
    it needs hold only fillers; otherwise a start cell takes its old master back and a new cell takes a run of
@@ -581,8 +581,8 @@ The steps are below, with the make target of each.
 
 With every net routed, setup at blk_data after the first route reads -2.7 to -2.9 ns at ss (runs sm3j, sm3l,
 sm4a, sm5a), since each stage of the compare drives 11 to 44 fF of routed wire. Sizing the new cells alone on
-that extraction reaches about -0.6 ns, but the sized cells that move to runs of fillers lose most of it on
-the next route: in run sm5a the rounds read -2.876, -2.566 and -2.940 ns after their routes, and the stage
+that extraction reaches about -0.6 ns, but the next route loses most of it (93, 32 and 15 sized cells moved
+to runs of fillers in rounds 2 to 4): in run sm5a the rounds read -2.876, -2.566 and -2.940 ns after their routes, and the stage
 ended at -1.750 ns with 53 pins over the slew limit (runs/sm5_make_signoff.rst). The after-route figures of
 runs sm2a to sm3h are for a block in which 283 new nets had no wires (runs/sm3_settle_min_eco.rst).
 

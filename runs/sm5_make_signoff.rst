@@ -96,8 +96,8 @@ Setup at ss (func) after each route and in each sizing session:
           repair_rounds=4 drc=0 rerouted_nets=1803 runtime_min=67
 
 The stage's own cell counts take fillers in; the sign-off command's frozen check counts the change without
-them (section 5). The sizing sessions' gains do not survive the next route: 93, 32 and 15 sized cells moved
-to runs of fillers in rounds 2 to 4. ``make settle-min-final`` then wrote the GDS.
+them (section 5). The sizing sessions' gains do not survive the next route; 93, 32 and 15 sized cells moved
+to runs of fillers in rounds 2 to 4, and how much of the loss that accounts for was not traced. ``make settle-min-final`` then wrote the GDS.
 
 4 sm5a: sign-off and checks with signoff/pending empty
 ======================================================

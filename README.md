@@ -95,9 +95,9 @@ sm5c; each is a row of signoff/pending with its figure:
 - Setup. The settle floor compare lies on the queue head's path into blk_data: it takes about 4.9 ns from the
   queue head's tap to the D pin, where about 3.0 ns are free, and each of its stages drives 11 to 44 fF of
   routed wire. The ECO sizes only its new cells. Setup reads -2.7 to -2.9 ns at ss after the first route;
-  the sizing session after each route reaches -0.647 ns after the first, but the sized cells that move to
-  runs of fillers lose most of it on the next route, and the stage ends at -1.750 ns (runs/sm5_make_signoff.rst,
-  section 3). Not tried: a compare mapped against its routed loads, buffering its long nets, and an RTL patch
+  the sizing session after the first route reaches -0.647 ns, but the next route loses most of it (93, 32
+  and 15 sized cells moved to runs of fillers in rounds 2 to 4), and the stage ends at -1.750 ns
+  (runs/sm5_make_signoff.rst, section 3). Not tried: a compare mapped against its routed loads, buffering its long nets, and an RTL patch
   that takes the compare off the queue head's path into blk_data (runs/sm3_settle_min_eco.rst, section 3).
 - Signal slew. The worst pins lie on nets that the ECO loads: field_wdata[9], a sdfxtp_1 register's output,
   carries the tap buffer eco_settle_tap_10 beside u_csr/table_wdata[9]. The 11 pins at tt include a start
